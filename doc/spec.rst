@@ -1,0 +1,298 @@
+Faille-HMA specification
+========================
+
+Faille-HMA is the hybrid scratchpad and convolution tile of the processor's 8x8 mesh, sixteen of whose 64 tiles are this design. In scratchpad mode it serves remote READ and WRITE packets from its mesh link out of 96 KB held in 48 SRAMs. In accelerator mode each of its six slices runs a 3x3 INT8 convolution on operands held in its own banks. The process is ASAP7 and the core clock runs at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C. What is seen at the ports and registers is specified in the interface document (Faille-HMA interface); this document covers the structure, the sizes and margins, the floorplan, clocking, power and test.
+
+The request types and their concurrency rules follow the hybrid tile control unit of the dissertation on modular and adaptive heterogeneous many-core architectures (Section 4.1.2), adapted to one 288-bit link each way. Its FPGA memory sizes and 32-bit links don't carry over.
+
+Levels and units
+----------------
+
+The tile is built in two hardened levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - contents
+   * - tile
+     - ``hma_tile``
+     - 1
+     - mesh interface, scheduler, crossbar hub, register port, reset synchronizers
+   * - slice
+     - ``hma_slice``
+     - 6 (``u_slice_0`` to ``u_slice_5``)
+     - 8 SRAMs, bank control, MAC columns, operand feed, output packer, run sequencer
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``hma_mesh_rx``
+     - tile
+     - receive port register, framing, read-request, write-request and write-data queues, credit return
+   * - ``hma_scheduler``
+     - tile
+     - request checks, read and write engines, write buffer, overlap check, ACC sequencing
+   * - ``hma_xbar``
+     - tile
+     - write broadcast and read return between the hub and six slices, with its pipeline registers
+   * - ``hma_mesh_tx``
+     - tile
+     - response assembly, transmit queue, credit counter, transmit port register
+   * - ``hma_regs``
+     - tile
+     - AHB-Lite slave, registers, commit and handshake into the core domain
+   * - ``hma_bank_ctrl``
+     - slice
+     - selects each SRAM between the crossbar and the array
+   * - ``hma_conv_ctrl``
+     - slice
+     - run sequencer: shape snapshot, weight load, loop counters
+   * - ``hma_operand_feed``
+     - slice
+     - reads activations and broadcasts one 8-byte vector per cycle to every column
+   * - ``hma_mac_column``
+     - slice
+     - ``COLUMNS`` copies, each with a weight store and 8 INT8 MAC units with 32-bit accumulators
+   * - ``hma_output_packer``
+     - slice
+     - writes finished accumulators to the results region, two results per word
+   * - ``hma_sram_256x64``
+     - slice
+     - SRAM wrapper with its clock gate
+   * - ``hma_sync``, ``hma_reset_sync``, ``hma_clock_gate``
+     - both
+     - synchronizer, reset synchronizer and clock-gate wrappers
+
+Sizing
+~~~~~~
+
+``COLUMNS`` in ``hma_pkg`` sets the size: 6 planned, 2 to 8 accepted. The slice is instantiated without a parameter override, as a hardened block must be. The first synthesis counts cells at each level and ``COLUMNS`` is set within its range to come nearest 290,000 instances in the tile; the counts and the choice are in the run records.
+
+.. list-table:: Planned cells
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - ceiling of the synthesized netlist
+   * - slice, at 6 columns
+     - 42,000
+     - 126,000 (1.5 times the limit of 84,000)
+   * - tile, own logic
+     - 35,000
+     - 105,000 (1.5 times the limit of 70,000)
+   * - tile, with six slices
+     - 290,000 (160,000 at 2 columns)
+     -
+
+Memory map
+----------
+
+The 96 KB are 12,288 words of 64 bits, slice-major. With line = word address [13:2], the slice is line [11:9] (0 to 5), the row is line [8:1] and the bank is line [0]. Bank b of a slice is SRAMs 4b to 4b+3, one per lane, so a line is one row of four SRAMs and a word write uses that SRAM's own enable. Slice codes 6 and 7 lie beyond 96 KB and give ERROR (range).
+
+Data path and pipeline
+----------------------
+
+Scratchpad mode
+~~~~~~~~~~~~~~~
+
+The receive port register captures every flit straight from the pins. Head flits are sorted into a read-request queue and a write-request queue, each entry stamped with its arrival number, and write data flits into a write-data queue. One arrival-ordered queue was rejected, because a read waiting for the read engine would block every write behind it (0.8 flit per cycle on a read, read, write, write mix).
+
+One read and one write run at once, each from the head of its queue. A read issues one line per cycle, and only when the transmit queue has room reserved for that line and its response head. When a read and a write need the same bank of one slice in one cycle, the read goes first, and the write's line waits in a two-line write buffer until the next cycle in which the bank is free. Every read response gives such a cycle (its head flit), so one conflict costs no link cycle.
+
+The crossbar broadcasts a 256-bit write line with its bank, row and word mask to all six slices, and only the addressed slice's valid is set. Read data return through a hub register. The hub is a strip along the west edge, so the buses fan out vertically inside the strip and run east over the west slice column at their row's height.
+
+.. list-table:: Remote read, counted from the cycle in which the head flit is valid on ``mesh_rx_*``
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - head flit at the port, captured by the receive port register
+   * - 1
+     - decode, address check, queue bypass when empty
+   * - 2
+     - read engine issues line 0 (slice, bank, row)
+   * - 3
+     - crossbar hub register, wire to the slice
+   * - 4
+     - slice input register
+   * - 5
+     - bank control to SRAM pins from a register, SRAM samples at the end of the cycle
+   * - 6
+     - SRAM data (218 ps clock to output) into the slice read register
+   * - 7
+     - slice output register, wire to the hub
+   * - 8
+     - hub return register
+   * - 9
+     - transmit assembly, head flit into the transmit port register
+   * - 10
+     - head flit valid on ``mesh_tx_*``, first data flit follows in cycle 11
+
+That leaves two cycles of the 12-cycle bound for extra crossbar stages if the placed wires need them. At the slice pins, read data follow the read request by exactly 5 cycles (``SLICE_READ_LATENCY``).
+
+Queue sizes
+~~~~~~~~~~~
+
+The receiver returns 8 credits, so the router can hold 8 flits in flight. Each receive queue holds every flit that the router can send on those credits, because all 8 may be of one kind, and the queues wait while an ACC runs. The credit round trip (credit register, router, flit register, queue) is about 5 cycles, so 8 credits sustain one flit per cycle. The transmit queue holds at least the read pipeline depth from issue to the hub return register (7 lines) plus the transmit credit round trip, and the read engine issues a line only when room for it and its response head is reserved.
+
+Accelerator mode
+~~~~~~~~~~~~~~~~
+
+Each slice runs the same shape on its own 16 KB. A column computes one output channel for eight horizontally adjacent output pixels: its eight MAC units each multiply an INT8 activation by the column's current INT8 weight and accumulate in 32 bits. The operand feed reads at most one 64-bit word per cycle and broadcasts one 8-byte vector per cycle to every column. Each column holds the 3x3 weights of all input channels in a local weight store, loaded from the staged weights before the first MAC (weight stationary). The accumulators are double buffered, so the MACs never wait for the output packer, which writes finished results two per word. Bank control arbitrates each SRAM on its own: the feed's read wins, and the packer holds up to two lines and writes each word when its SRAM is free.
+
+At one input channel a block of eight pixels takes 9 cycles, so each column finishes one line of results (4 words) every 9 cycles: 24 words per 9 cycles at 6 columns and 32 at 8, against 8 SRAM ports less the feed's read.
+
+The largest shapes follow from the region rule of the interface document. At width 64 and 6 output channels, 5 rows of INT32 results fill 7.5 KB, and the activations of 8 input channels over 7 rows take 3.5 KB.
+
+Register transfer
+~~~~~~~~~~~~~~~~~
+
+The register port never waits on the core domain. Registers reach the core only as a committed set, through a holding register and a four-phase handshake whose request and acknowledge each pass a two-stage synchronizer. Status returns through two-stage synchronizers (levels), a toggle (run done) and a Gray-coded count (DROPPED).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function period
+     - shift period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - 0.714 ns
+     - 10 ns
+     - 21 ps
+     - 8 ps
+   * - ``clk_fabric``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The two clocks are asynchronous. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1). Both reset pins pass two-stage synchronizers in their own domain for both edges, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset) and a raw assertion would reach their inputs at any point of the cycle. In test mode the synchronizers are bypassed and the reset comes from the pin. The slice receives the synchronized core reset on its ``rst_core_n`` port. Datapath registers that need no reset have none.
+
+The core clock is 714 ps, one quarter of the 5.6 Gb/s HBM3 pin rate, so the mesh stays ratio-locked. It is met at SS with 5% on-chip variation, and hold is met at FF too.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - where it is measured
+   * - core period
+     - 714 ps at SS with 5% OCV, hold at FF
+     - sign-off, flat timing script
+   * - mesh port
+     - 290 ps input and output delay
+     - sign-off, tile
+   * - AHB port
+     - 1.2 ns input and output delay
+     - sign-off, tile
+   * - remote read
+     - 12 cycles
+     - bench figure ``spm_read_latency_cycles``
+   * - scratchpad throughput
+     - one flit per cycle on each link
+     - bench figures ``spm_rx_flits_per_cycle``, ``spm_tx_flits_per_cycle``
+   * - accelerator throughput
+     - 8 MACs per column per cycle, every slice, after fill
+     - bench figure ``acc_macs_per_column_cycle``
+   * - insertion delay
+     - 650 ps
+     - own script on flat timing
+   * - skew
+     - 120 ps tile, 60 ps slice
+     - own script on flat timing
+   * - SLVT
+     - 32% of instances per level
+     - own script
+   * - slice utilization
+     - 63%
+     - own script
+   * - top channels
+     - 12 um at most
+     - own script
+   * - static IR drop
+     - 1% slice (0.9% at freeze), 2% tile
+     - sign-off
+   * - SRAM power
+     - 3 mW each, accessed every cycle
+     - own script on the sign-off power report
+
+The slice keeps 0.9% of its 1% drop share at freeze, because the kit update raises wire capacitance on M1 to M5 after the slice grid is frozen, and the slice's grid cannot change in the ECO.
+
+Floorplan
+---------
+
+The tile is near square. A hub strip runs the full height of the west edge and holds the mesh port registers against the west pins, the receive and transmit queues, the scheduler and the crossbar hub. The register block sits at its south end beside the AHB pins. The six slices stand east of the hub in two columns of three. The west column is mirrored (MY), so every slice faces its pins into the 12 um vertical channel between the columns, which holds the clock root. The crossbar fans out vertically inside the hub, and each row's buses run east on M6 at that row's height, over the west slice, to the pins of both slices of the row. No bus runs vertically in the channel. Further 12 um channels run along the north edge (clock trunk) and between the slice rows.
+
+Pins: the mesh link on the middle 200 um of the west edge, in the router's pin order (see the integration notes); AHB, ``irq``, ``clk_fabric``, ``rst_fabric_n`` and the test pins on the south edge; ``clk_core`` and ``rst_core_n`` at the north-east corner.
+
+In a slice the eight SRAMs stand in one row along an edge, R0 or MY in back-to-back pairs, flush with the core edge. Each pin edge carries 139 pins that escape on M3 and M5, which needs about 5 um of channel per SRAM edge at 75% track use, so a shared channel between pairs is about 10 um and an end channel about 5 um. The MAC columns sit in the band beside the SRAM row with the operand feed at their centre, and bank control sits between the SRAM pin channels and the crossbar pins. The slice routes on M1 to M5, the tile on M1 to M7, and M8 and M9 carry power.
+
+The outlines are derived from the first synthesis and the slice's 63% utilization, and are fixed at RTL freeze (Faille-HMA floorplan derivation). The slice's port budgets are derived from the tile floorplan (Faille-HMA slice port budgets).
+
+Clock
+-----
+
+The core clock enters at the north-east corner. A trunk with double width and spacing runs west in the north channel on M6 and down the vertical channel on M7 to the root, which sits in the channel at the height of the middle slice row. From the root the tree reaches each slice's clock pin, at the middle of its channel edge, and through a horizontal channel the hub. In the hub a fishbone runs along the column of mesh port registers, which are the farthest sinks and must arrive within 30 ps of their mean at every corner.
+
+.. list-table:: Insertion budget at SS, about 0.33 ps/um for a BUFx12 on double-width wire
+   :header-rows: 1
+
+   * - leg
+     - length
+     - delay
+   * - trunk, corner to root
+     - about 350 um
+     - 115 ps
+   * - root to hub, then hub fishbone and leaves
+     - about 400 um
+     - 150 + 100 ps
+   * - root to a slice clock pin
+     - up to 120 um
+     - 40 ps
+   * - inside a slice
+     -
+     - up to 300 ps
+
+Balanced, the tile lands near 450 to 500 ps against the 650 ps limit, with skew limits of 120 ps across the tile and 60 ps within a slice. SRAM clock pins join the register tree after it is built, not a separate macro tree. The fabric clock enters on the south edge and stays inside the hub's south end.
+
+Power
+-----
+
+M8 and M9 carry only power at the tile and are fed from the chip's bumps over it. The first estimate at TT is 0.3 to 0.5 W over 0.13 mm², that is 2.3 to 3.8 W/mm², well above the 1.6 W/mm² at which a 50 um bump pitch gave 1.3% on this platform. We therefore place bumps at a 40 um pitch per rail, each modelled as feed points under its pad, and size the M8 and M9 straps for the tile's 2% share with 10% headroom. The slices route signals and supplies on M1 to M5, with supply pins on M5 straps, which the tile reaches from M8 through stacked vias. The 3% static drop is shared as 1% inside the slice and 2% from the bumps to the slice pins and hub cells.
+
+The SRAM view charges 1.345 pJ on each clock edge, which is 3.8 mW at 1.4 GHz with an access every cycle, above the 3 mW budget. The workload accesses most SRAMs on a fraction of cycles, so its average would pass and hide the miss. Our SRAM power script therefore divides each SRAM's workload power by its measured access duty and reports the every-cycle figure against 3 mW, marked as an estimate from a typical-only view. The drop analysis at both levels charges each SRAM at least its every-cycle power (3.9 mW with leakage), so the grid is sized for the SRAM budget, not for the workload's average. This over-counts the SRAM rows' current by about a factor of four against the workload.
+
+Test
+----
+
+Scan chains are stitched by location within each level, one clock domain per chain. A slice has 8 chains. The tile's chains 0 to 7 each run through the top's core flip-flops and then one chain of each slice in turn, and chain 8 holds the fabric flip-flops. Shift runs at 100 MHz in both domains. Clock gates take ``test_mode`` on their test enable. While ``test_mode`` is 1 the tile holds ``mesh_tx_valid`` and ``mesh_rx_credit`` low, so scan data never reaches the router. Scan ports stand in the RTL with outputs tied low until stitching.
+
+Threshold voltages
+------------------
+
+LVT is unrestricted and SLVT is limited to 32% of the instances of each level. Synthesis maps to LVT and RVT, and repair adds SLVT only where a path needs it.
+
+Kit update and ECO
+------------------
+
+After sign-off freeze, a script applies the kit update to a copy of the kit at build time. It bans every SLVT cell at minimum drive, all SLVT sequential cells and four-input AOI and OAI gates in every Vt, and raises M1 to M5 wire capacitance per unit length by 12% in the RC rules. The ECO works on the frozen databases: it swaps banned cells for allowed ones of the same function, re-maps banned AOI and OAI gates into allowed cells, and repairs timing under the new capacitance. Outline, slice pins, macro placement, power grid and clock entry stay unchanged.
+
+Verification
+------------
+
+The Python reference model in ``model/`` gives the testbench's expected data. The scheduler's ordering and credit rules were model-checked before its RTL was written (Faille-HMA protocol model checking). The self-checking top-level testbench is written from this specification by another author than the RTL's and tests the slices where they stand (Faille-HMA test plan).
