@@ -1,0 +1,21 @@
+# SYNTHESIS
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL_TOP,BLACK_BOXES)
+SYNTH := gatesyn
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)"
+
+# PLACE AND ROUTE
+# $(call place_and_route,SCRIPT)
+PNR := laypnr
+place_and_route = $(PNR) -exit $(1)
+
+# SIMULATION
+# $(call simulate,FILE_LIST,TOP,SEED)
+SIM := poppy
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE
+# $(call prove_equal,JOB)
+EQUIV := eqcheck
+prove_equal = $(EQUIV) --config $(1)
+
+TOOL_VERSIONS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
