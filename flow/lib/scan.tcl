@@ -1,0 +1,190 @@
+# Each plain flop becomes the scan flop of the same edge and drive, with its
+# scan enable on the net of the enable port. Both kinds have only QN, so the
+# data keep their polarity and every chain inverts at each stage. The scan
+# flop has more pins than the database can swap in place, so the instance is
+# made anew under its old name.
+proc swap_scan_flops {enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $name -> edge drive flavour]} continue
+    set scan_master [$db findMaster SDF$edge${drive}_$flavour]
+    if {$scan_master eq "NULL"} {
+      error "no scan flop for [$inst getName] ($name)"
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set inst_name [$inst getName]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+    foreach {pin net} $connections {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+  return $swapped
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port that reaches a pin, traced back through clock gates,
+# buffers and inverters; empty where the clock comes from anything else.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Scan flops whose clock comes from the given clock port.
+proc scan_flops {clock_port} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] eq $clock_port} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Chains are cut from the flops sorted by height into bands of equal count.
+# Each band runs east along its lower half and back west along its upper
+# half, so both ends of a chain lie at the west edge with the scan ports.
+proc order_scan_chains {flops count} {
+  set placed {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set total [llength $placed]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set band [lrange $placed $first $last]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    lappend chains [lmap entry [concat $outward $inward] {lindex $entry 0}]
+  }
+  return $chains
+}
+
+# A synchronizer's first stage never ends a chain: its output would reach a
+# port and leave the synchronizer with a second reader.
+proc keep_first_stages_inside {chain first_stage_pattern} {
+  set index [expr {[llength $chain] - 1}]
+  while {$index > 0 && [string match $first_stage_pattern [[lindex $chain $index] getName]]} {
+    set chain [lreplace $chain $index-1 $index [lindex $chain $index] [lindex $chain $index-1]]
+    incr index -1
+  }
+  return $chain
+}
+
+proc iterm_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+# The scan output port gets a buffer of its own; whatever drove the port
+# before (the tie of the RTL) is removed once it drives nothing.
+proc drive_scan_out {port_name net buffer_master} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set old_drivers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend old_drivers [$iterm getInst]
+      $iterm disconnect
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${port_name}_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  remove_dead_drivers $old_drivers
+}
+
+proc remove_dead_drivers {insts} {
+  foreach inst $insts {
+    set inputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set used 1 }
+      } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [[$iterm getNet] getFirstDriverInst]
+      }
+    }
+    if {$used} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    remove_dead_drivers [lsearch -all -inline -not $inputs NULL]
+  }
+}
+
+proc stitch_scan_chains {flops in_ports out_ports first_stage_pattern buffer_master} {
+  set block [ord::get_db_block]
+  set count [llength $in_ports]
+  set chains [order_scan_chains $flops $count]
+  set report {}
+  foreach chain $chains in_port $in_ports out_port $out_ports {
+    set chain [keep_first_stages_inside $chain $first_stage_pattern]
+    set previous [[$block findBTerm $in_port] getNet]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [iterm_net $inst QN]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    drive_scan_out $out_port $previous $buffer_master
+    lappend report "$in_port -> $out_port: [llength $chain] flops, first [[lindex $chain 0] getName], last [[lindex $chain end] getName]"
+  }
+  puts "scan: [join $report "\nscan: "]"
+  return $chains
+}

@@ -1,0 +1,72 @@
+proc stage_file {stage extension} {
+  global build
+  return $build/$stage.$extension
+}
+
+# Every stage starts from the database that the one before it saved.
+proc load_stage {stage} {
+  global sdc
+  read_libraries
+  read_db [stage_file $stage odb]
+  read_sdc $sdc
+  set_kit_rules
+}
+
+proc save_stage {stage} {
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
+}
+
+proc report_stage {stage} {
+  global build
+  file mkdir $build/reports
+  set report $build/reports/$stage.rpt
+  puts "REPORT $report"
+  report_design_area
+  report_design_area > $report
+  report_cell_usage >> $report
+  report_worst_slack -digits 1
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_wns -min -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 20 -format end >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+}
+
+# Share of the rows' area that standard cells take, taps included, and the
+# share of logic instances (taps left out) that are SLVT.
+proc report_utilization {stage} {
+  global build
+  set block [ord::get_db_block]
+  set row_area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0
+  set logic 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] ne "CORE"} continue
+    incr logic
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set line [format "%s: standard cells %.1f um2, rows %.1f um2, utilization %.1f%%, SLVT %d of %d instances (%.1f%%)" \
+    $stage [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $row_area}] \
+    $slvt $logic [expr {100.0 * $slvt / max($logic, 1)}]]
+  puts $line
+  file mkdir $build/reports
+  set channel [open $build/reports/$stage.utilization w]
+  puts $channel $line
+  close $channel
+}
