@@ -37,6 +37,17 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 20 -format end >> $report
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+
+  # Structural checks for CI. Placement leaves the scan controls free so that
+  # shift paths get repaired; hold them here as the functional mode does.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  check_setup -verbose > $build/reports/$stage.check_setup
+  check_placement -verbose
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      check_power_grid -net [$net getName]
+    }
+  }
 }
 
 # Share of the rows' area that standard cells take, taps included, and the
