@@ -1,0 +1,171 @@
+Faille-HMA design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second round of cases was read from the plan and the requirements alone. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (Faille-HMA test plan).
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - One arrival-ordered receive queue: on a read, read, write, write mix of 16-word requests the second read waits for the read engine and blocks both writes, so 12 flits move in 15 cycles (0.80 per link).
+     - serious
+     - Separate read-request, write-request and write-data queues with arrival stamps.
+     - TBD-O1
+   * - O2
+     - A read and a write on lines of equal parity in one slice meet in one bank; the write slips a cycle and never recovers, so 32-word pairs give 10 flits in 11 cycles (0.91).
+     - serious
+     - Two-line write buffer; a line that lost the bank is written in the next cycle the bank is free.
+     - TBD-O2
+   * - O3
+     - A write at word 1 of 128 words covers lines 0 to 32: 33 data flits, not 32.
+     - minor
+     - Every counter and queue is sized for 33 data flits.
+     - TBD-O3
+   * - O4
+     - 4-word reads arriving one per cycle each need two transmit flits, so the read pipeline overruns the transmit queue.
+     - minor
+     - A line is issued only with transmit room reserved for it and its response head.
+     - TBD-O4
+   * - O5
+     - With activations and results split by bank, software must load on even lines only, doubling the packets.
+     - minor
+     - Contiguous regions; bank control arbitrates each SRAM, the feed's read wins, the packer buffers two lines.
+     - TBD-O5
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The router holds full credits at reset release and sends a READ at once, while the tile's receive register is still in reset; the flit and its credit are lost.
+     - serious
+     - Credit counters reset to zero; each receiver returns its depth a fixed number of cycles after its own reset ends.
+     - TBD-L1
+   * - L2
+     - After a core reset alone the core copy of MODE reads scratchpad while the register reads accelerator, so every ACC gets ERROR.
+     - serious
+     - Core copy resets not loaded; the fabric side pushes again when it sees the core reset end; ACC waits until loaded.
+     - TBD-L2
+   * - L3
+     - A register write right after a fabric reset, or during a handshake, changes the source mid-copy or is never carried.
+     - serious
+     - Holding register loaded between handshakes, pending flag, STATUS.update_pending, rule in the interface document.
+     - TBD-L3
+   * - L4
+     - A WRITE of length 8 followed by one data flit marked tail, then a READ: framing by length writes the READ head as data.
+     - serious
+     - Framing by flit kind; an early tail or a head inside a packet ends the write with ERROR; surplus flits are dropped, counted and return their credit.
+     - TBD-L4
+   * - L5
+     - A core reset of one tile while the mesh runs tears a half-sent packet, and routers keep its path reserved.
+     - serious
+     - The core reset covers the whole mesh (integration rule); the router model resets with the tile.
+     - TBD-L5
+   * - L6
+     - In scan shift, ``mesh_tx_valid`` and ``mesh_rx_credit`` toggle with scan data and the router counts false credits.
+     - minor
+     - Both held low while ``test_mode`` is 1; the link is reset after test mode.
+     - scan shift simulation (not built yet)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A row of eight SRAMs in a 162 um slice leaves 28 um for pin channels, where 278 pins per shared channel on M3 and M5 need about 33 um.
+     - serious
+     - Slice about 172 x 102 um with 10 um shared and 5 um end channels.
+     - slice global route (not run yet)
+   * - B2
+     - The crossbar run vertically in the 12 um channel needs 566 to 822 of its about 580 vertical tracks.
+     - serious
+     - The hub fans out in its own strip; each row's buses run east on M6 at the row's height.
+     - tile global route (not run yet)
+   * - B3
+     - At 2.3 to 3.8 W/mm² a 50 um bump pitch gives 1.8 to 3.0% drop, over the tile's 2% share.
+     - serious
+     - 40 um bump pitch per rail, feed points under each pad, straps sized for 2% with 10% headroom.
+     - sign-off ir at both levels (not run yet)
+   * - B4
+     - The trunk on M7 (vertical), a missing root-to-hub leg and a 150 ps slice tree gave 700 ps of insertion against 650.
+     - serious
+     - Trunk on M6 then M7, root in the channel, per-leg budget near 450 to 500 ps, fishbone along the mesh port registers.
+     - insertion and skew script (not built yet)
+   * - B5
+     - The workload clocks most SRAMs a fraction of cycles, so a check on average power passes while the view gives 3.77 mW at every-cycle access.
+     - serious
+     - The SRAM power script reports power divided by the measured access duty; the miss is listed with the view as its cause.
+     - SRAM power script, pending row
+   * - B6
+     - The drop analysis at workload power loads a slice's SRAM row with about 15 mW instead of 8 x 3.9 mW, so a grid sized on it is too weak.
+     - serious
+     - Each SRAM is charged at least its every-cycle power in the drop analysis at both levels.
+     - sign-off ir at both levels (not run yet)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Software writes WIDTH and then HEIGHT while an ACC waits behind a long read. WIDTH is pushed alone, the read ends, and the ACC runs on a shape that was never set (64 x 20 instead of 16 x 20 or 64 x 5), overrunning the slice.
+     - serious
+     - Registers reach the core only as a set, on a write to COMMIT.
+     - TBD-R1
+   * - R2
+     - In one mesh row, two tiles each fill their transmit queue with responses; the requests then filling the shared router buffers block the responses that would drain them, and the row hangs.
+     - serious
+     - Class bit in the flit header; separate request and response channels are an integration rule.
+     - integration notes; class bit checked on every response by the bench
+   * - R3
+     - A reset that asserts asynchronously reaches registers that reset synchronously inside their setup window, so some reset a cycle later or go metastable.
+     - serious
+     - Both edges of each reset pass a two-stage synchronizer; minimum reset width of 4 cycles stated.
+     - crossings check of the reset scheme (not run yet)
+   * - R4
+     - The AHB bridge leaves reset first and writes MODE while the register block is still in reset; the slave answers OKAY and the write is lost.
+     - serious
+     - ``ahb_hreadyout`` held low while the register block is in reset; the bridge returns it on ``ahb_hready``.
+     - TBD-R4
+   * - R5
+     - A WRITE whose lane masks disagree with its address and length has two readings (complete, or short), and a mask lane outside the range overwrites words that an older read may still return.
+     - minor
+     - Lanes are written only when in the mask and in the range; length counts by line position; a cleared lane in range is a sparse write.
+     - TBD-R5
+   * - R6
+     - The slice grid is frozen without headroom, and the kit update's 12% of wire capacitance lifts a 0.97% drop over the 1% limit of the ECO configuration.
+     - serious
+     - The slice grid is sized for 0.9% at freeze.
+     - sign-off ir at the slice (not run yet)
