@@ -167,9 +167,9 @@ Other payload bits of a request head are ignored.
    * - [31:24]
      - ERROR cause: 1 range, 2 length, 3 opcode, 4 mode, 5 short packet, 6 shape
    * - [47:32]
-     - READ_DATA, WRITE_ACK and ERROR: the request's address field
+     - READ_DATA, WRITE_ACK and ERROR: the request's word address
    * - [71:64]
-     - READ_DATA, WRITE_ACK and ERROR: the request's length field
+     - READ_DATA, WRITE_ACK and ERROR: the request's length
    * - [127:96]
      - ACC_DONE: run cycles, from the cycle in which the array starts to the cycle in which it finishes
    * - [159:128]

@@ -2,7 +2,7 @@
 package hma_pkg;
 
   // SIZING
-  parameter int COLUMNS = 6;                 // MAC columns per slice, 2 to 8
+  parameter int COLUMNS = 8;                 // MAC columns per slice, 2 to 8
   parameter int SLICES = 6;
   parameter int LANES = 4;                   // 64-bit words per line
   parameter int SRAMS = 8;                   // per slice, two banks of four lanes

@@ -1,0 +1,148 @@
+// Crossbar hub: write broadcast and read return between the scheduler and the six slices.
+module hma_xbar
+  import hma_pkg::*;
+#(
+  parameter int INFO_W = 1                            // slot fields carried for the transmit side
+) (
+  input  logic                          clk_core,
+  input  logic                          rst_core_n,   // synchronized
+
+  // WRITE LINE
+  input  logic                          wr_valid,
+  input  logic [2:0]                    wr_slice,
+  input  logic                          wr_bank,
+  input  logic [7:0]                    wr_row,
+  input  logic [LANES-1:0]              wr_mask,
+  input  logic [PAYLOAD_W-1:0]          wr_data,
+
+  // RESPONSE SLOT, a data line reads the slice
+  input  logic                          slot_valid,
+  input  logic                          slot_line,
+  input  logic [2:0]                    slot_slice,
+  input  logic                          slot_bank,
+  input  logic [7:0]                    slot_row,
+  input  logic [LANES-1:0]              slot_mask,
+  input  logic [INFO_W-1:0]             slot_info,
+
+  // RETURNED SLOT
+  output logic                          ret_valid,
+  output logic                          ret_line,
+  output logic [LANES-1:0]              ret_mask,
+  output logic [INFO_W-1:0]             ret_info,
+  output logic [PAYLOAD_W-1:0]          ret_data,
+  output logic                          busy,         // a slot is in flight
+
+  // SLICE PORTS
+  output logic [SLICES-1:0]             xbar_wr_valid,
+  output logic                          xbar_wr_bank,
+  output logic [7:0]                    xbar_wr_row,
+  output logic [LANES-1:0]              xbar_wr_mask,
+  output logic [PAYLOAD_W-1:0]          xbar_wr_data,
+  output logic [SLICES-1:0]             xbar_rd_valid,
+  output logic                          xbar_rd_bank,
+  output logic [7:0]                    xbar_rd_row,
+  input  logic [PAYLOAD_W-1:0]          xbar_rd_data [SLICES]
+);
+
+  localparam int STAGES = SLICE_READ_LATENCY + 2;    // hub register to hub return register, inclusive
+
+  // WRITE HUB REGISTER
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      xbar_wr_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        xbar_wr_valid[s] <= wr_valid & (wr_slice == 3'(s));
+      end
+    end
+  end
+
+  // The slices take the line only with their valid, so the line register has no enable
+  always_ff @(posedge clk_core) begin
+    xbar_wr_bank <= wr_bank;
+    xbar_wr_row <= wr_row;
+    xbar_wr_mask <= wr_mask;
+    xbar_wr_data <= wr_data;
+  end
+
+  // READ HUB REGISTER
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      xbar_rd_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        xbar_rd_valid[s] <= slot_valid & slot_line & (slot_slice == 3'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (slot_valid && slot_line) begin
+      xbar_rd_bank <= slot_bank;
+      xbar_rd_row <= slot_row;
+    end
+  end
+
+  // SLOT PIPELINE, in step with the slice read latency
+  logic [STAGES-1:0]   stage_valid;
+  logic [SLICES-1:0]   stage_select [STAGES];        // one-hot slice of a data line
+  logic [LANES-1:0]    stage_mask [STAGES];
+  logic [STAGES-1:0]   stage_line;
+  logic [INFO_W-1:0]   stage_info [STAGES];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], slot_valid};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < SLICES; s++) begin
+      stage_select[0][s] <= slot_line & (slot_slice == 3'(s));
+    end
+    stage_mask[0] <= slot_mask;
+    stage_line[0] <= slot_line;
+    stage_info[0] <= slot_info;
+    for (int k = 1; k < STAGES; k++) begin
+      stage_select[k] <= stage_select[k - 1];
+      stage_mask[k] <= stage_mask[k - 1];
+      stage_line[k] <= stage_line[k - 1];
+      stage_info[k] <= stage_info[k - 1];
+    end
+  end
+
+  // HUB RETURN REGISTER
+  // The slice's read data is undefined outside its read cycle, so only the slice
+  // that was read is passed, and lanes outside the mask are cleared on the way.
+  logic [PAYLOAD_W-1:0] return_data;
+  logic [LANES-1:0]     lane_enable [SLICES];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      lane_enable[s] = stage_mask[STAGES-2] & {LANES{stage_select[STAGES-2][s]}};
+    end
+  end
+
+  always_comb begin
+    return_data = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < LANES; i++) begin
+        return_data[WORD_W*i +: WORD_W] = return_data[WORD_W*i +: WORD_W]
+                                        | (xbar_rd_data[s][WORD_W*i +: WORD_W] & {WORD_W{lane_enable[s][i]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    ret_data <= return_data;
+  end
+
+  assign ret_valid = stage_valid[STAGES-1];
+  assign ret_line = stage_line[STAGES-1];
+  assign ret_mask = stage_mask[STAGES-1];
+  assign ret_info = stage_info[STAGES-1];
+  assign busy = |stage_valid;
+
+endmodule
