@@ -60,16 +60,21 @@ module hma_regs_core
   end
 
   // DROPPED COUNT
+  // The drop flag comes from deep framing logic, so it is registered before
+  // the 16-bit increment.
+  logic        drop_seen;
   logic [15:0] dropped_count;
   logic [15:0] dropped_next;
 
-  assign dropped_next = dropped_count + 16'(flit_dropped);
+  assign dropped_next = dropped_count + 16'(drop_seen);
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      drop_seen <= 1'b0;
       dropped_count <= '0;
       dropped_gray <= '0;
     end else begin
+      drop_seen <= flit_dropped;
       dropped_count <= dropped_next;
       dropped_gray <= dropped_next ^ (dropped_next >> 1);
     end

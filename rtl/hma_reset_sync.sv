@@ -2,7 +2,6 @@
 module hma_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
-  input  logic test_mode,
   output logic rst_n
 );
 
@@ -11,13 +10,14 @@ module hma_reset_sync (
 
   // Assertion is synchronous too, because every register behind this resets
   // synchronously and needs the clock running anyway. A raw asynchronous
-  // assertion would reach their D inputs at any time within the cycle.
+  // assertion would reach their D inputs at any time within the cycle. Scan
+  // needs no bypass: a synchronous reset acts only through the functional D
+  // input, which shift does not use, and capture loads these two flops.
   always_ff @(posedge clk) begin
     stage1 <= rst_pin_n;
     stage2 <= stage1;
   end
 
-  // Scan controls the reset from the pin
-  assign rst_n = test_mode ? rst_pin_n : stage2;
+  assign rst_n = stage2;
 
 endmodule

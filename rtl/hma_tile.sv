@@ -46,14 +46,12 @@ module hma_tile
   hma_reset_sync u_reset_core (
     .clk       (clk_core),
     .rst_pin_n (rst_core_n),
-    .test_mode (test_mode),
     .rst_n     (rst_core_sync_n)
   );
 
   hma_reset_sync u_reset_fabric (
     .clk       (clk_fabric),
     .rst_pin_n (rst_fabric_n),
-    .test_mode (test_mode),
     .rst_n     (rst_fabric_sync_n)
   );
 
@@ -463,13 +461,40 @@ module hma_tile
     .mesh_tx_credit (mesh_tx_credit)
   );
 
+  // SLICE FEED REGISTERS
+  // Each slice gets its own copy of the reset, the run start and the shape,
+  // placed near its pins, because one flop cannot drive all six across the tile
+  // within a cycle. Start and shape move together, so a slice still sees its
+  // shape in its start cycle.
+  logic [SLICES-1:0]         slice_rst_n;
+  logic [SLICES-1:0]         slice_acc_start;
+  logic [$bits(shape_t)-1:0] slice_acc_shape [SLICES];
+
+  always_ff @(posedge clk_core) begin
+    slice_rst_n <= {SLICES{rst_core_sync_n}};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      slice_acc_start <= '0;
+    end else begin
+      slice_acc_start <= {SLICES{acc_start}};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_acc_shape[s] <= acc_shape;
+    end
+  end
+
   // SLICES
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
   hma_slice u_slice_0 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (slice_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        ('0),
@@ -483,8 +508,8 @@ module hma_tile
     .xbar_rd_bank   (xbar_rd_bank),
     .xbar_rd_row    (xbar_rd_row),
     .xbar_rd_data   (xbar_rd_data[0]),
-    .acc_start      (acc_start),
-    .acc_shape      (acc_shape),
+    .acc_start      (slice_acc_start[0]),
+    .acc_shape      (slice_acc_shape[0]),
     .acc_done       (slice_acc_done[0]),
     .acc_busy       (slice_acc_busy[0]),
     .acc_mac_active (slice_acc_mac_active[0])
@@ -492,7 +517,7 @@ module hma_tile
 
   hma_slice u_slice_1 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (slice_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        ('0),
@@ -506,8 +531,8 @@ module hma_tile
     .xbar_rd_bank   (xbar_rd_bank),
     .xbar_rd_row    (xbar_rd_row),
     .xbar_rd_data   (xbar_rd_data[1]),
-    .acc_start      (acc_start),
-    .acc_shape      (acc_shape),
+    .acc_start      (slice_acc_start[1]),
+    .acc_shape      (slice_acc_shape[1]),
     .acc_done       (slice_acc_done[1]),
     .acc_busy       (slice_acc_busy[1]),
     .acc_mac_active (slice_acc_mac_active[1])
@@ -515,7 +540,7 @@ module hma_tile
 
   hma_slice u_slice_2 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (slice_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        ('0),
@@ -529,8 +554,8 @@ module hma_tile
     .xbar_rd_bank   (xbar_rd_bank),
     .xbar_rd_row    (xbar_rd_row),
     .xbar_rd_data   (xbar_rd_data[2]),
-    .acc_start      (acc_start),
-    .acc_shape      (acc_shape),
+    .acc_start      (slice_acc_start[2]),
+    .acc_shape      (slice_acc_shape[2]),
     .acc_done       (slice_acc_done[2]),
     .acc_busy       (slice_acc_busy[2]),
     .acc_mac_active (slice_acc_mac_active[2])
@@ -538,7 +563,7 @@ module hma_tile
 
   hma_slice u_slice_3 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (slice_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        ('0),
@@ -552,8 +577,8 @@ module hma_tile
     .xbar_rd_bank   (xbar_rd_bank),
     .xbar_rd_row    (xbar_rd_row),
     .xbar_rd_data   (xbar_rd_data[3]),
-    .acc_start      (acc_start),
-    .acc_shape      (acc_shape),
+    .acc_start      (slice_acc_start[3]),
+    .acc_shape      (slice_acc_shape[3]),
     .acc_done       (slice_acc_done[3]),
     .acc_busy       (slice_acc_busy[3]),
     .acc_mac_active (slice_acc_mac_active[3])
@@ -561,7 +586,7 @@ module hma_tile
 
   hma_slice u_slice_4 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (slice_rst_n[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        ('0),
@@ -575,8 +600,8 @@ module hma_tile
     .xbar_rd_bank   (xbar_rd_bank),
     .xbar_rd_row    (xbar_rd_row),
     .xbar_rd_data   (xbar_rd_data[4]),
-    .acc_start      (acc_start),
-    .acc_shape      (acc_shape),
+    .acc_start      (slice_acc_start[4]),
+    .acc_shape      (slice_acc_shape[4]),
     .acc_done       (slice_acc_done[4]),
     .acc_busy       (slice_acc_busy[4]),
     .acc_mac_active (slice_acc_mac_active[4])
@@ -584,7 +609,7 @@ module hma_tile
 
   hma_slice u_slice_5 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_sync_n),
+    .rst_core_n     (slice_rst_n[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        ('0),
@@ -598,8 +623,8 @@ module hma_tile
     .xbar_rd_bank   (xbar_rd_bank),
     .xbar_rd_row    (xbar_rd_row),
     .xbar_rd_data   (xbar_rd_data[5]),
-    .acc_start      (acc_start),
-    .acc_shape      (acc_shape),
+    .acc_start      (slice_acc_start[5]),
+    .acc_shape      (slice_acc_shape[5]),
     .acc_done       (slice_acc_done[5]),
     .acc_busy       (slice_acc_busy[5]),
     .acc_mac_active (slice_acc_mac_active[5])

@@ -116,12 +116,19 @@ module hma_xbar
   // HUB RETURN REGISTER
   // The slice's read data is undefined outside its read cycle, so only the slice
   // that was read is passed, and lanes outside the mask are cleared on the way.
-  logic [PAYLOAD_W-1:0] return_data;
-  logic [LANES-1:0]     lane_enable [SLICES];
+  // The lane enables are registered a cycle ahead, four copies per lane, so no
+  // enable flop drives more than 16 gates of the 256-bit return mux.
+  localparam int COPIES = 4;
+  localparam int SPAN = WORD_W / COPIES;
 
-  always_comb begin
+  logic [COPIES-1:0]    lane_enable [SLICES][LANES];
+  logic [PAYLOAD_W-1:0] return_data;
+
+  always_ff @(posedge clk_core) begin
     for (int s = 0; s < SLICES; s++) begin
-      lane_enable[s] = stage_mask[STAGES-2] & {LANES{stage_select[STAGES-2][s]}};
+      for (int i = 0; i < LANES; i++) begin
+        lane_enable[s][i] <= {COPIES{stage_mask[STAGES-3][i] & stage_select[STAGES-3][s]}};
+      end
     end
   end
 
@@ -129,8 +136,10 @@ module hma_xbar
     return_data = '0;
     for (int s = 0; s < SLICES; s++) begin
       for (int i = 0; i < LANES; i++) begin
-        return_data[WORD_W*i +: WORD_W] = return_data[WORD_W*i +: WORD_W]
-                                        | (xbar_rd_data[s][WORD_W*i +: WORD_W] & {WORD_W{lane_enable[s][i]}});
+        for (int c = 0; c < COPIES; c++) begin
+          return_data[WORD_W*i + SPAN*c +: SPAN] = return_data[WORD_W*i + SPAN*c +: SPAN]
+                                                 | (xbar_rd_data[s][WORD_W*i + SPAN*c +: SPAN] & {SPAN{lane_enable[s][i][c]}});
+        end
       end
     end
   end
