@@ -5,7 +5,13 @@ load_stage place
 # GLOBAL ROUTE
 file mkdir $build/reports
 set report $build/reports/congestion.rpt
-global_route -congestion_report_file $report -allow_congestion
+file delete $report
+global_route -congestion_report_file $report -allow_congestion -verbose
+
+# The router writes no report when no gcell edge is left over capacity.
+if {![file exists $report]} {
+  close [open $report w]
+}
 
 # OVERFLOW BY REGION
 # The channels are the soft blockages of the floorplan: the vertical one

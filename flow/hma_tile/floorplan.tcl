@@ -16,31 +16,17 @@ set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 # OUTLINE
-# Die margins of 8 sites and 2 rows; the x margin is on the M3 and M5 track
-# pitch too. The hub width is derived in the tile floorplan derivation and
-# kept on the same 0.432 um step.
+# Die margins of 8 sites and 2 rows, the x margin on the M3 and M5 track
+# pitch too. Macro origins are kept on the M4 (y) and M5 (x) track pitch of
+# 0.048 um, so the slice's tracks line up with the tile's.
 set margin_x 0.432
 set margin_y 0.54
-set hub_width 35.856
 set channel 12.0
-
-# Macro origins are kept on the M4 (y) and M5 (x) track pitch of 0.048 um, so
-# the slice's tracks line up with the tile's. A mirrored slice lands on track
-# only where its origin plus width is 0.024 um off that pitch, so the west
-# column moves east by up to 0.036 um.
 set pitch 0.048
 proc snap_up {value step {offset 0.0}} {
   set steps [expr {ceil(($value - $offset) / $step - 1e-6)}]
   return [format %.3f [expr {$offset + $steps * $step}]]
 }
-set west_x [snap_up [expr {$margin_x + $hub_width}] $pitch \
-  [expr {fmod(0.024 - $slice_width + 100 * $pitch, $pitch)}]]
-set east_x [snap_up [expr {$west_x + $slice_width + $channel}] $pitch]
-if {$east_x - $west_x - $slice_width > $channel} {
-  set east_x [format %.3f [expr {$east_x - $pitch}]]
-}
-set core_right [snap_up [expr {$east_x + $slice_width}] $site_width $margin_x]
-set die_width [format %.3f [expr {$core_right + $margin_x}]]
 
 # Slice rows from the south edge up: the south row is flush with the core
 # (within 0.036 um), and the row pitch is the slice height plus at most one
@@ -56,12 +42,44 @@ for {set row 0} {$row < 3} {incr row} {
   set y $next
 }
 
-# The core ends at most one channel above the north row, on a whole number
-# of placement rows.
+# The die ends at most one channel above the north row, margin included, and
+# the core on a whole number of placement rows.
 set north_y [expr {[lindex $row_y 2] + $slice_height}]
-set core_rows [expr {int(floor(($north_y + $channel - $margin_y) / $row_height + 1e-6))}]
+set core_rows [expr {int(floor(($north_y + $channel - 2 * $margin_y) / $row_height + 1e-6))}]
 set core_top [format %.3f [expr {$margin_y + $core_rows * $row_height}]]
 set die_height [format %.3f [expr {$core_top + $margin_y}]]
+
+# HUB WIDTH
+# The hub's rows run the core's height and take the netlist's cells, each
+# flop counted as its scan twin, and a fifth more for the repairs of the long
+# crossbar and mesh wires, at 70%. The keep-out beside the west slices comes
+# on top, and the width is kept on the 0.432 um step of the margin.
+set hub_utilization 0.70
+set repair_growth 1.2
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge drive flavour]} {
+    set master [[ord::get_db] findMaster SDF$edge${drive}_$flavour]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set hub_rows [expr {$repair_growth * $cell_area / $hub_utilization / ($core_top - $margin_y)}]
+set hub_width [snap_up [expr {$hub_rows + 0.864}] 0.432]
+puts [format "floorplan: scan netlist %.1f um2, %.1f um2 once placed, at %.0f%% %.2f um of hub rows" \
+  $cell_area [expr {$repair_growth * $cell_area}] [expr {100 * $hub_utilization}] $hub_rows]
+
+# A mirrored slice lands on track only where its origin plus width is 0.024 um
+# off the track pitch, so the west column moves east by up to 0.036 um.
+set west_x [snap_up [expr {$margin_x + $hub_width}] $pitch \
+  [expr {fmod(0.024 - $slice_width + 100 * $pitch, $pitch)}]]
+set east_x [snap_up [expr {$west_x + $slice_width + $channel}] $pitch]
+if {$east_x - $west_x - $slice_width > $channel} {
+  set east_x [format %.3f [expr {$east_x - $pitch}]]
+}
+set core_right [snap_up [expr {$east_x + $slice_width}] $site_width $margin_x]
+set die_width [format %.3f [expr {$core_right + $margin_x}]]
 
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -98,8 +116,8 @@ foreach name $slices {
 
 # CHANNELS
 # The channels hold the clock tree and repeaters only. Soft blockages keep
-# global placement out of them; the tree builder, repair and the legalizer
-# may still place cells there.
+# global placement out of them, while the tree builder, repair and the
+# legalizer may still place cells there.
 set channel_boxes [list \
   [list $west_x $north_y $core_right $core_top] \
   [list [expr {$west_x + $slice_width}] $margin_y $east_x $north_y]]

@@ -2,10 +2,12 @@ source flow/hma_tile/setup.tcl
 
 load_stage floorplan
 
-# The flow times scan_en and test_mode as data: scan_en then gets a buffer
-# tree, and the shift paths get the same hold repair as the functional ones.
-# The sign-off modes hold both by case analysis.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The flow times scan_en as data, so that it gets a buffer tree and the shift
+# paths get the same hold repair as the functional ones. test_mode keeps its
+# functional value: in test mode both reset pins reach every register through
+# the synchronizers' bypass, and those paths would crowd out the repair of the
+# real ones. The sign-off modes hold both by case analysis.
+unset_case_analysis [get_ports scan_en]
 
 # FIRST PLACEMENT
 # For wire length alone, to give the flops their places for the chains.
@@ -14,8 +16,11 @@ global_placement -density $density
 
 # SCAN CHAINS
 # Chains 0 to 7 each take an eighth of the core flops, cut by height, and
-# then run through chain k of every slice, north to south down the channel.
-# Chain 8 holds the fabric flops.
+# then run through chain k of every slice. Each starts on one of the core
+# flops nearest the scan pins on the south edge, because the constraints give
+# the scan inputs 300 ps of the functional cycle. The slices follow as a snake
+# down the channel, east column first in each row, so every chain ends on the
+# south-west slice, nearest the scan outputs. Chain 8 holds the fabric flops.
 set block [ord::get_db_block]
 set buffer BUFx2_ASAP7_75t_L
 if {[llength [scan_flops ""]]} {
@@ -29,15 +34,23 @@ foreach inst [$block getInsts] {
     lappend slices [list $inst $x $y]
   }
 }
-set slices [lmap entry [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $slices]] {
+set slices [lmap entry [lsort -integer -decreasing -index 2 [lsort -integer -decreasing -index 1 $slices]] {
   lindex $entry 0
 }]
 
+set by_corner {}
+foreach inst [scan_flops clk_core] {
+  lassign [inst_centre $inst] x y
+  lappend by_corner [list $inst [expr {$x + $y}]]
+}
+set by_corner [lmap entry [lsort -integer -index 1 $by_corner] {lindex $entry 0}]
+set heads [lrange $by_corner 0 7]
+
 set ties {}
 set chain 0
-foreach flops [order_scan_chains [scan_flops clk_core] 8] {
+foreach flops [order_scan_chains [lrange $by_corner 8 end] 8] head $heads {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach inst $flops {
+  foreach inst [concat [list $head] $flops] {
     [$inst findITerm SI] connect $previous
     set previous [iterm_net $inst QN]
   }
@@ -56,12 +69,15 @@ foreach flops [order_scan_chains [scan_flops clk_core] 8] {
     }
   }
   drive_scan_out "scan_out\[$chain\]" $previous $buffer
-  puts "scan: scan_in\[$chain\] -> scan_out\[$chain\]: [llength $flops] flops, then [llength $slices] slice chains"
+  puts "scan: scan_in\[$chain\] -> scan_out\[$chain\]: [expr {[llength $flops] + 1}] flops, then [llength $slices] slice chains"
   incr chain
 }
 remove_dead_drivers [lsort -unique [lsearch -all -inline -not $ties NULL]]
 
 stitch_scan_chains [scan_flops clk_fabric] {scan_in[8]} {scan_out[8]} {*stage1*} $buffer
+
+# The scan output buffers are new and need their supply pins joined.
+global_connect
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density
@@ -77,8 +93,9 @@ improve_placement
 check_placement
 
 # HUB AND CHANNELS
-# Logic belongs to the hub; the channels take only buffers and inverters of
-# the repairs and, later, of the clock tree.
+# Logic belongs to the hub, and the channels take only the buffers and
+# inverters of the repairs and, later, of the clock tree. Cells that timing
+# repair draws into the channels are counted here.
 set hub_area 0.0
 set hub_rows 0.0
 set channel_logic {}
@@ -92,8 +109,9 @@ set dbu [$block getDbUnitsPerMicron]
 set hub_east [lindex [lsort -integer [lmap slice $slices {[$slice getBBox] xMin}]] 0]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= $hub_east} {
-    set hub_rows [expr {$hub_rows + double([$box dx]) * [$box dy]}]
+  set width [expr {min([$box xMax], $hub_east) - [$box xMin]}]
+  if {$width > 0} {
+    set hub_rows [expr {$hub_rows + double($width) * [$box dy]}]
   }
 }
 foreach inst [$block getInsts] {

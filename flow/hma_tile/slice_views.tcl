@@ -1,7 +1,6 @@
-# Writes the slice's abstract and one timing view for the tile, from the
-# newest database of the slice. Each corner needs a session of its own:
-# with several corners loaded, every view takes the slow clock-to-output.
-#   CORNER=slow|typical|fast laypnr -exit flow/hma_tile/slice_views.tcl
+# One timing view of the slice a session, for the corner that CORNER names
+# (slow, typical or fast), and the abstract with the slow one: with several
+# corners loaded, every view takes the slow clock-to-output.
 source flow/hma_tile/setup.tcl
 set slice_build [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "build/hma_slice"}]
 
