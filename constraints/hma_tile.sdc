@@ -43,21 +43,25 @@ set_output_delay {*}$fabric -max 1200 [get_ports irq]
 set_output_delay {*}$fabric -min 0 [get_ports irq]
 
 # SCAN
-# Chains 0 to 7 shift on the core clock and chain 8 on the fabric clock.
-set_input_delay {*}$core -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core -max 300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$fabric -max 300 [get_ports {scan_in[8]}]
+# Chains 0 to 7 shift on the core clock and chain 8 on the fabric clock. The
+# tester sits behind the chip's scan pins, so the tile keeps most of the cycle
+# for the wire from the south edge to the first and last flop of each chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric -max 300 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
-# Both reset pins are asynchronous to every clock: in functional mode they
-# reach only their two-stage synchronizers, in test mode every register of
-# their domain. The wire is bounded to one core cycle so that a pulse of the
-# minimum width reaches every load within it; a hold check means nothing here.
+# Both reset pins are asynchronous to every clock and reach only the first
+# stage of their two-stage synchronizers, in every mode. The wire is bounded to
+# one core cycle so that a pulse of the minimum width reaches its flop within
+# it; a hold check means nothing here.
 set_max_delay -ignore_clock_latency 700 -from [get_ports rst_core_n]
 # No hold check on an asynchronous reset pin (bounded above).
 set_false_path -hold -from [get_ports rst_core_n]

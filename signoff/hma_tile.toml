@@ -47,5 +47,5 @@ output_ns = [0.0, 1.2]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
