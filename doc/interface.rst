@@ -257,7 +257,7 @@ Requests are served in two streams, reads and writes, each in arrival order. The
 Throughput
 ~~~~~~~~~~
 
-With transmit credits available, the tile sustains one flit per cycle on each link over a mix of READs and WRITEs. A READ and a WRITE that meet on one bank of one slice cost no link cycle, because the write buffer holds the line until the next cycle in which the bank is free, and every read response gives such a cycle.
+With transmit credits available, the tile sustains one flit per cycle on each link over a mix of READs and WRITEs. A READ and a WRITE that meet on one bank of one slice cost no link cycle, because the write buffer holds the line until the next cycle in which the bank is free, and every read response gives such a cycle. When reads take one bank in three consecutive cycles (possible only for reads that waited behind an ACC) the write buffer fills, and the write engine takes no data flit in a cycle that starts with two lines buffered.
 
 Remote read latency
 ~~~~~~~~~~~~~~~~~~~
@@ -335,12 +335,13 @@ MODE, SHAPE, BASE_A and BASE_O read back the values last written, committed or n
 Commit
 ~~~~~~
 
-The array never sees a half-written set. A write of 1 to COMMIT copies the staged MODE, SHAPE, BASE_A and BASE_O into a committed set and marks it pending. When no transfer to the core is in flight, the pending set is copied into a holding register and moved into the core domain by a four-phase request and acknowledge handshake. STATUS.update_pending is 1 from the COMMIT write until the core holds that set.
+The array never sees a half-written set. A write of 1 to COMMIT copies the staged MODE, SHAPE, BASE_A and BASE_O into a committed set and marks it pending. When no transfer to the core is in flight, the pending set is copied into a holding register and moved into the core domain by a four-phase request and acknowledge handshake. The holding register has no reset and changes only when a transfer starts, so a reset of either domain never changes it while the core loads it. STATUS.update_pending is 1 from the COMMIT write until the core has acknowledged that set.
 
 - An ACC that starts after software has read update_pending as 0 following its COMMIT uses that committed set. An ACC that starts earlier uses the previous committed set. A run uses exactly one committed set, never parts of two.
 - The array runs on the snapshot taken at its start. A register write or COMMIT during a run takes effect at the next run.
-- After a core reset the core copy is in scratchpad mode and not loaded (STATUS.core_loaded = 0). When the fabric side sees the core reset end, it pushes the committed set again. An ACC waits until the core copy is loaded, so an ACC sent right after a core reset runs on the set committed before it.
-- After a fabric reset the committed set is the reset set (scratchpad mode), and it is pushed once the fabric reset ends.
+- After a core reset the core copy is in scratchpad mode and not loaded (STATUS.core_loaded = 0). Whenever the fabric side sees the core copy not loaded and no transfer pending or in flight, it pushes the committed set again. This also catches a core reset too short for the fabric clock to see. An ACC waits until the core copy is loaded, so an ACC sent right after a core reset runs on the set committed before it. Note that update_pending can read 0 while core_loaded is still 0 after a core reset.
+- During a core reset the core's acknowledge follows its synchronized request, so a transfer caught by the reset still completes its handshake.
+- After a fabric reset the committed set is the reset set (scratchpad mode), and it is pushed once the fabric reset ends. This relies on the minimum fabric reset of 4 fabric cycles outlasting the core's answer to a falling request (3 core cycles).
 
 Accelerator
 -----------
