@@ -140,7 +140,42 @@ That leaves two cycles of the 12-cycle bound for extra crossbar stages if the pl
 Queue sizes
 ~~~~~~~~~~~
 
-The receiver returns 8 credits, so the router can hold 8 flits in flight. Each receive queue holds every flit that the router can send on those credits, because all 8 may be of one kind, and the queues wait while an ACC runs. The credit round trip (credit register, router, flit register, queue) is about 5 cycles, so 8 credits sustain one flit per cycle. The transmit queue holds at least the read pipeline depth from issue to the hub return register (7 lines) plus the transmit credit round trip, and the read engine issues a line only when room for it and its response head is reserved.
+The receiver returns 8 credits, so the router can hold 8 flits in flight. Each receive queue holds every flit that the router can send on those credits, because all 8 may be of one kind, and the queues wait while an ACC runs. The credit round trip (credit register, router, flit register, queue) is about 5 cycles, so 8 credits sustain one flit per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - entries
+   * - read requests (READ, ACC and unknown opcodes)
+     - 8
+   * - write requests
+     - 8
+   * - write data
+     - 9 (8 flits and the end marker of a short write)
+   * - write responses
+     - 4
+   * - write buffer
+     - 2 lines
+   * - transmit queue
+     - 12 flits (8 for the read pipeline from issue to the hub return register, 4 for the credit round trip)
+
+The transmit credit counter is 4 bits wide, so the router may hold at most 15 transmit credits.
+
+Scheduler rules
+~~~~~~~~~~~~~~~
+
+These rules were settled by the protocol and scheduler models (Faille-HMA protocol model checking) and by the RTL.
+
+- Arrival order is kept as wait bits written when a request is queued, one bit for every older request of the other stream, queued or running. A request with a set bit whose range overlaps its own waits. There is no stamp counter to wrap. Overlap is checked by whole lines, which can only make a request wait longer.
+- A READ is finished when its last line has been issued, and a WRITE when its last line has left the write buffer.
+- Every response flit takes one slot of a 7-stage pipeline that runs in step with the slice read latency, in issue order, and reserves one transmit entry. The read engine and the single-flit responses take turns at packet boundaries, so neither stream starves the other.
+- The write engine takes no data flit in a cycle that starts with two lines in the write buffer.
+- The receive path never stalls. Unknown opcodes go into the read-request queue. Credits of flits dropped during an ACC run are held until the run ends.
+- ACC starts only when the slot pipeline and the write responses are empty, the write buffer is empty and the core copy is loaded. Mode and shape are checked then, so an ERROR for an ACC is ordered like its ACC_DONE. An ACC that arrives inside an open WRITE ends it as short and waits for it.
+- Error causes are checked in the order opcode, length, range, short packet. A WRITE's ERROR, short packet included, is ordered with its WRITE_ACKs.
+- The first receive credit comes in the 9th cycle after the synchronized core reset ends, and ``mesh_rx_credit`` is held low while the core is in reset.
+- Words of WRITEs in progress at a core reset are unspecified.
 
 Accelerator mode
 ~~~~~~~~~~~~~~~~
