@@ -6,7 +6,7 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)"
 # PLACE AND ROUTE
 # $(call place_and_route,SCRIPT)
 PNR := laypnr
-place_and_route = $(PNR) -exit $(1)
+place_and_route = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -exit $(1)
 
 # SIMULATION
 # $(call simulate,FILE_LIST,TOP,SEED)
