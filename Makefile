@@ -44,6 +44,43 @@ $(1): build/$(1)/place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# SLICE HAND-OFF
+# The route stage writes final.odb and final.def beside route.odb.
+build/hma_slice/final.odb build/hma_slice/final.def: build/hma_slice/route.odb
+	@test -f $@ || { echo "$@ is missing: run the route stage of hma_slice again"; exit 1; }
+
+# One session a corner; the slow one also writes the abstract.
+SLICE_VIEW_INPUTS := build/hma_slice/final.odb flow/hma_slice/views.tcl $(hma_slice_SETUP)
+build/hma_slice/views/hma_slice_slow.lib build/hma_slice/views/hma_slice.lef &: $(SLICE_VIEW_INPUTS)
+	@mkdir -p build/hma_slice/views
+	$(call run_logged,CORNER=slow $(call place_and_route,flow/hma_slice/views.tcl),build/hma_slice/views/slow.log)
+
+build/hma_slice/views/hma_slice_typical.lib build/hma_slice/views/hma_slice_fast.lib: build/hma_slice/views/hma_slice_%.lib: $(SLICE_VIEW_INPUTS)
+	@mkdir -p build/hma_slice/views
+	$(call run_logged,CORNER=$* $(call place_and_route,flow/hma_slice/views.tcl),build/hma_slice/views/$*.log)
+
+# The platform has no layout of the SRAM, which stays a black box.
+KIT := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+build/hma_slice/final.gds: build/hma_slice/final.def flow/lib/merge_gds.py
+	$(call run_logged,$(PYTHON_EXE) flow/lib/merge_gds.py $< $@ --top hma_slice --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L SL R,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(KIT)/lef/fakeram_256x64.lef --black-box fakeram_256x64,build/hma_slice/gds.log)
+
+# Pictures come from OpenROAD's viewer; the congestion picture is of the
+# placed slice with its tree.
+draw = QT_QPA_PLATFORM=offscreen PICTURE=$(1) openroad -threads $(THREADS) -gui $(2)
+build/hma_slice/congestion.png: build/hma_slice/clock.odb flow/hma_slice/picture.tcl
+	$(call run_logged,$(call draw,congestion,flow/hma_slice/picture.tcl),build/hma_slice/picture_congestion.log)
+build/hma_slice/layout.png: build/hma_slice/final.def flow/hma_slice/picture.tcl
+	$(call run_logged,$(call draw,layout,flow/hma_slice/picture.tcl),build/hma_slice/picture_layout.log)
+
+.PHONY: hma_slice-views hma_slice-gds hma_slice-pictures
+hma_slice-views: build/hma_slice/views/hma_slice.lef $(foreach corner,slow typical fast,build/hma_slice/views/hma_slice_$(corner).lib)
+hma_slice-gds: build/hma_slice/final.gds
+hma_slice-pictures: build/hma_slice/congestion.png build/hma_slice/layout.png
+
 synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 floorplan: $(LEVELS:%=build/%/floorplan.odb)
 place: $(LEVELS:%=build/%/place.odb)
@@ -56,3 +93,6 @@ versions:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/reports build/$(level)/*.odb build/$(level)/*.def build/$(level)/*.log)
+
+include tools/equiv.mk
+include flow/hma_tile/tile.mk

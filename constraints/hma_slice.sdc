@@ -3,7 +3,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without the driver, because the model would
+# count its delay into every arc and the tile times its own driver.
+if {!([info exists ::timing_view] && $::timing_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # DERATES

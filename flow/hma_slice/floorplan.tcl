@@ -23,15 +23,22 @@ set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 
+# SCAN FLOPS
+# Swapped before the outline is sized, so the height counts the scan flops.
+swap_scan_flops scan_en
+
 # OUTLINE
 # The SRAM row sets the width: four back-to-back pairs with 10 um channels
 # between them and 5 um at both ends, enough for the pins to escape on M3
-# and M5. The height gives the standard cells of the netlist 63% of the rows
-# above the SRAM row and its keep-out.
+# and M5. The height gives the placed standard cells 63% of the rows above
+# the SRAM row and its keep-out. Placement adds taps, port buffers, the scan
+# enable tree and setup repair to the scan netlist; the allowance for them is
+# measured in the floorplan derivation.
 set end_channel 5.0
 set shared_channel 10.0
 set sram_keepout 2.0
 set utilization 0.63
+set placement_growth 0.040
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $kit_site]
   if {$site ne "NULL"} break
@@ -46,14 +53,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
+set placed_area [expr {$cell_area * (1 + $placement_growth)}]
 set row_width [expr {2 * $end_channel + 8 * $sram_width + 3 * $shared_channel}]
 set sites [expr {int(ceil($row_width / $site_width))}]
 set width [expr {$sites * $site_width}]
-set cell_rows_height [expr {$cell_area / $utilization / $width}]
+set cell_rows_height [expr {$placed_area / $utilization / $width}]
 set rows [expr {int(ceil(($sram_height + $sram_keepout + $cell_rows_height) / $row_height))}]
 set height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.1f um2 at %.0f%% need %.2f um of rows; core %.3f x %.3f um" \
-  $cell_area [expr {100 * $utilization}] $cell_rows_height $width $height]
+puts [format "floorplan: scan netlist %.1f um2, %.1f um2 once placed, at %.0f%% %.2f um of rows; core %.3f x %.3f um" \
+  $cell_area $placed_area [expr {100 * $utilization}] $cell_rows_height $width $height]
 
 # The core stands back from the die so that the rails on its edge stay
 # inside, by whole sites and rows. In y the margin is also a whole number of
@@ -117,9 +125,6 @@ place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$die_height / 2}
 set pin_floor [expr {$mouth_bottom + $mouth_depth}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
   -exclude left:0-$pin_floor -exclude top:* -exclude bottom:* -exclude right:*
-
-# SCAN FLOPS
-swap_scan_flops scan_en
 
 source flow/hma_slice/pdn.tcl
 

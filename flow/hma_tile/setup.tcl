@@ -5,9 +5,8 @@ set clock_wire_layer M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# The slice's abstract and its slow timing view, written from the slice's
-# own database by slice_views.tcl.
-set slice_views $build/slice_views
+# The slice's abstract and its slow timing view, as the slice hands them off.
+set slice_views build/hma_slice/views
 set block_lefs [list $slice_views/hma_slice.lef]
 set block_libs [list $slice_views/hma_slice_slow.lib]
 

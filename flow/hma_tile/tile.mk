@@ -1,26 +1,11 @@
-# Tile steps beside the level rules: the slice's views for the tile, the
-# channel congestion after placement with its picture, and the bump sources
-# of the drop analysis. Included after the level rules of the Makefile.
+# Tile steps beside the level rules: the channel congestion after placement
+# with its picture, and the bump sources of the drop analysis. Included after
+# the level rules of the Makefile.
 
 TILE_BUILD := build/hma_tile
-SLICE_VIEWS := $(TILE_BUILD)/slice_views
-SLICE_DATABASES := $(wildcard build/hma_slice/route.odb build/hma_slice/clock.odb) build/hma_slice/place.odb
-SLICE_VIEW_SOURCES := flow/hma_tile/slice_views.tcl constraints/hma_slice.sdc constraints/hma_slice.func.sdc
+SLICE_VIEWS := build/hma_slice/views
 
-.PHONY: tile-views tile-congestion tile-bumps
-
-# SLICE VIEWS
-# One session for each corner: with several corners loaded, every view takes
-# the slow corner's clock-to-output.
-$(SLICE_VIEWS)/hma_slice_slow.lib $(SLICE_VIEWS)/hma_slice.lef &: $(SLICE_DATABASES) $(SLICE_VIEW_SOURCES)
-	@mkdir -p $(SLICE_VIEWS)
-	$(call run_logged,CORNER=slow $(call place_and_route,flow/hma_tile/slice_views.tcl),$(SLICE_VIEWS)/slow.log)
-
-$(SLICE_VIEWS)/hma_slice_%.lib: $(SLICE_DATABASES) $(SLICE_VIEW_SOURCES)
-	@mkdir -p $(SLICE_VIEWS)
-	$(call run_logged,CORNER=$* $(call place_and_route,flow/hma_tile/slice_views.tcl),$(SLICE_VIEWS)/$*.log)
-
-tile-views: $(SLICE_VIEWS)/hma_slice_slow.lib $(SLICE_VIEWS)/hma_slice_typical.lib $(SLICE_VIEWS)/hma_slice_fast.lib
+.PHONY: tile-congestion tile-bumps
 
 $(TILE_BUILD)/floorplan.odb: $(SLICE_VIEWS)/hma_slice_slow.lib $(SLICE_VIEWS)/hma_slice.lef flow/hma_tile/pins.tcl
 

@@ -3,6 +3,16 @@ set kit_libs $kit_dir/lib/NLDM
 set kit_site asap7sc7p5t
 set kit_tap TAPCELL_ASAP7_75t_L
 
+# Options of the place-and-route tool beyond OpenROAD's come from its hook
+# file; without one they are empty.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+} else {
+  proc tool_tree_options {skew slew} { return {} }
+  proc tool_setup_repair_options {} { return {} }
+  proc tool_hold_repair_options {} { return {} }
+}
+
 # Liberty at the slow corner. LVT first, so it sets the units and gives flops
 # and clock buffers; SLVT is there for repair. RVT is read only for the clock
 # gate that the SRAM wrapper instantiates and for the port driver of the tile.
@@ -60,4 +70,28 @@ proc set_kit_rules {} {
   set_wire_rc -clock -layer $clock_wire_layer
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Liberty at several corners in one session, for hold repair at the fast
+# corner beside setup at the slow one. A block's slow view (NAME_slow.lib)
+# stands for its view of the same corner.
+set kit_corner_codes {slow SS typical TT fast FF}
+
+proc read_corner_libraries {corners} {
+  global kit_libs kit_corner_codes block_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    set code [dict get $kit_corner_codes $corner]
+    foreach vt {LVT SLVT} {
+      foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty -corner $corner [glob $kit_libs/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*]
+      }
+    }
+    read_liberty -corner $corner [glob $kit_libs/asap7sc7p5t_SEQ_RVT_${code}_nldm_*.lib]
+    read_liberty -corner $corner [glob $kit_libs/asap7sc7p5t_INVBUF_RVT_${code}_nldm_*.lib*]
+    read_liberty -corner $corner $kit_libs/fakeram_256x64.lib
+    foreach lib $block_libs {
+      read_liberty -corner $corner [regsub {_slow\.lib$} $lib _$corner.lib]
+    }
+  }
 }

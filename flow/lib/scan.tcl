@@ -188,3 +188,116 @@ proc stitch_scan_chains {flops in_ports out_ports first_stage_pattern buffer_mas
   puts "scan: [join $report "\nscan: "]"
   return $chains
 }
+
+# The scan input pin that a net reaches, directly or through buffers and
+# inverters; empty at the end of a chain.
+proc next_scan_input {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The flops of the chain that starts at a scan input port, in order.
+proc chain_flops {in_port} {
+  set net [[[ord::get_db_block] findBTerm $in_port] getNet]
+  set flops {}
+  while {[set scan_input [next_scan_input $net]] ne ""} {
+    set inst [$scan_input getInst]
+    lappend flops $inst
+    set net [iterm_net $inst QN]
+  }
+  return $flops
+}
+
+# The input pin on the last flop's output net that leads to the scan output
+# port through the port's buffers.
+proc scan_out_load {out_port} {
+  set net [[[ord::get_db_block] findBTerm $out_port] getNet]
+  set load ""
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $load
+    }
+    set load [$inst findITerm A]
+    if {$load eq "NULL"} break
+    set net [$load getNet]
+  }
+  error "no buffer between the last flop of a chain and $out_port"
+}
+
+# After the clock tree, each chain keeps its flops but takes those of one
+# clock leaf one after another, where the chain as stitched first reaches
+# that leaf. Flops that share a leaf buffer see almost no skew between them,
+# so the short scan paths need far fewer hold buffers. A leaf's flops lie
+# close together, so taking them all at its first flop adds little wire,
+# where the leaf's middle place in the chain can lie at the far end of the
+# band. Buffers left driving nothing are removed.
+proc reorder_scan_chains_by_clock {in_ports out_ports} {
+  set old_drivers {}
+  set report {}
+  foreach in_port $in_ports out_port $out_ports {
+    set flops [chain_flops $in_port]
+    set tail [scan_out_load $out_port]
+    set leaves [dict create]
+    set index 0
+    foreach inst $flops {
+      dict lappend leaves [[$inst findITerm CLK] getNet] [list $index $inst]
+      incr index
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+      lappend groups [lsort -integer -index 0 $members]
+    }
+    set order {}
+    foreach group [lsort -integer -index {0 0} $groups] {
+      foreach member $group {
+        lappend order [lindex $member 1]
+      }
+    }
+
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      set driver [[$scan_input getNet] getFirstDriverInst]
+      if {$driver ne "NULL"} { lappend old_drivers $driver }
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [iterm_net $inst QN]
+    }
+    set driver [[$tail getNet] getFirstDriverInst]
+    if {$driver ne "NULL"} { lappend old_drivers $driver }
+    $tail disconnect
+    $tail connect $previous
+    lappend report "$in_port: [llength $order] flops on [dict size $leaves] clock leaves"
+  }
+  set buffers {}
+  foreach inst [lsort -unique $old_drivers] {
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  remove_dead_drivers $buffers
+  puts "scan: [join $report "\nscan: "]"
+}

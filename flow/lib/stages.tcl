@@ -15,6 +15,7 @@ proc load_stage {stage} {
 proc save_stage {stage} {
   write_db [stage_file $stage odb]
   write_def [stage_file $stage def]
+  write_verilog [stage_file $stage v]
 }
 
 proc report_stage {stage} {
@@ -80,4 +81,78 @@ proc report_utilization {stage} {
   set channel [open $build/reports/$stage.utilization w]
   puts $channel $line
   close $channel
+}
+
+# As load_stage, with the libraries of every corner named.
+proc load_stage_at_corners {stage corners} {
+  global sdc
+  read_corner_libraries $corners
+  read_db [stage_file $stage odb]
+  read_sdc $sdc
+  set_kit_rules
+}
+
+# The worst setup and hold endpoint at each corner.
+proc report_corners {stage corners} {
+  global build
+  file mkdir $build/reports
+  set report $build/reports/$stage.corners
+  file delete $report
+  foreach corner $corners {
+    foreach kind {max min} {
+      report_checks -corner $corner -path_delay $kind -group_path_count 1 -format end >> $report
+    }
+  }
+}
+
+# Clock arrival at the register and macro clock pins, with the derates of
+# the constraints taken off: the late arrival is that of the slowest corner
+# loaded, the early one that of the fastest.
+proc report_clock_arrivals {stage} {
+  global build
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach lib_cell [get_lib_cells -quiet */fakeram_256x64] {
+    set_timing_derate -cell_delay -early 1.0 $lib_cell
+    set_timing_derate -cell_delay -late 1.0 $lib_cell
+  }
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind macros
+    } elseif {[string match SDF* [$master getName]]} {
+      set kind registers
+    } else {
+      continue
+    }
+    foreach pin_name {CLK clk} {
+      if {[$inst findITerm $pin_name] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/$pin_name]
+      dict lappend arrivals "$kind late" [get_property $pin arrival_max_rise]
+      dict lappend arrivals "$kind early" [get_property $pin arrival_min_rise]
+    }
+  }
+  file mkdir $build/reports
+  set channel [open $build/reports/$stage.clock w]
+  dict for {key values} $arrivals {
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "%s: %s clock arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps (%d pins)" \
+      $stage $key [lindex $values 0] [lindex $values end] $mean [expr {[lindex $values end] - [lindex $values 0]}] [llength $values]]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+
+# Violations in the router's -output_drc report.
+proc router_violations {report} {
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr count }
+  }
+  close $channel
+  return $count
 }
