@@ -262,7 +262,7 @@ With transmit credits available, the tile sustains one flit per cycle on each li
 Remote read latency
 ~~~~~~~~~~~~~~~~~~~
 
-On an idle tile with transmit credits available, the head of a READ_DATA response is valid on ``mesh_tx_*`` 10 cycles after the READ's head flit was valid on ``mesh_rx_*``, and its first data flit follows in the next cycle. The bound is 12 cycles.
+On an idle tile with transmit credits available, the head of a READ_DATA response is valid on ``mesh_tx_*`` 11 cycles after the READ's head flit was valid on ``mesh_rx_*``, and its first data flit follows in the next cycle. The bound is 12 cycles.
 
 Register port
 -------------

@@ -127,15 +127,17 @@ The crossbar broadcasts a 256-bit write line with its bank, row and word mask to
    * - 6
      - SRAM data (218 ps clock to output) into the slice read register
    * - 7
-     - slice output register, wire to the hub
+     - slice output register, wire to the row's return register
    * - 8
-     - hub return register
+     - row return register, at the height of the slice row in the hub
    * - 9
-     - transmit assembly, head flit into the transmit port register
+     - hub return register
    * - 10
-     - head flit valid on ``mesh_tx_*``, first data flit follows in cycle 11
+     - transmit assembly, head flit into the transmit port register
+   * - 11
+     - head flit valid on ``mesh_tx_*``, first data flit follows in cycle 12
 
-That leaves two cycles of the 12-cycle bound for extra crossbar stages if the placed wires need them. At the slice pins, read data follow the read request by exactly 5 cycles (``SLICE_READ_LATENCY``).
+Every response flit, the head included, takes one slot of this pipeline in issue order. The READ's head takes the slot of cycle 2 and its line 0 the next one, so line 0 runs one cycle behind the rows above and its data flit follows the head without a gap. The row return register was added after the first tile placement (run tile-place-2), where the wire from the farthest slice to a single hub register took 500 ps; it leaves one cycle of the 12-cycle bound. The hub registers that drive the slices are likewise copied per slice row, so each copy stands at its row's height and drives only the two slices of that row. At the slice pins, read data follow the read request by exactly 5 cycles (``SLICE_READ_LATENCY``).
 
 Queue sizes
 ~~~~~~~~~~~
@@ -158,7 +160,7 @@ The receiver returns 8 credits, so the router can hold 8 flits in flight. Each r
    * - write buffer
      - 2 lines
    * - transmit queue
-     - 12 flits (8 for the read pipeline from issue to the hub return register, 4 for the credit round trip)
+     - 13 flits (9 for the read pipeline from issue to the hub return register, 4 for the credit round trip)
 
 The transmit credit counter is 4 bits wide, so the router may hold at most 15 transmit credits.
 
@@ -169,7 +171,7 @@ These rules were settled by the protocol and scheduler models (Faille-HMA protoc
 
 - Arrival order is kept as wait bits written when a request is queued, one bit for every older request of the other stream, queued or running. A request with a set bit whose range overlaps its own waits. There is no stamp counter to wrap. Overlap is checked by whole lines, which can only make a request wait longer.
 - A READ is finished when its last line has been issued, and a WRITE when its last line has left the write buffer.
-- Every response flit takes one slot of a 7-stage pipeline that runs in step with the slice read latency, in issue order, and reserves one transmit entry. The read engine and the single-flit responses take turns at packet boundaries, so neither stream starves the other.
+- Every response flit takes one slot of an 8-stage pipeline that runs in step with the slice read latency, in issue order, and reserves one transmit entry. The read engine and the single-flit responses take turns at packet boundaries, so neither stream starves the other.
 - The write engine takes no data flit in a cycle that starts with two lines in the write buffer.
 - The receive path never stalls. Unknown opcodes go into the read-request queue. Credits of flits dropped during an ACC run are held until the run ends.
 - ACC starts only when the slot pipeline and the write responses are empty, the write buffer is empty and the core copy is loaded. Mode and shape are checked then, so an ERROR for an ACC is ordered like its ACC_DONE. An ACC that arrives inside an open WRITE ends it as short and waits for it.

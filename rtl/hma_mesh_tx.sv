@@ -2,7 +2,7 @@
 module hma_mesh_tx
   import hma_pkg::*;
 #(
-  parameter int DEPTH = 12                            // read pipeline 8, credit round trip 4
+  parameter int DEPTH = 13                            // read pipeline 9, credit round trip 4
 ) (
   input  logic                  clk_core,
   input  logic                  rst_core_n,           // synchronized

@@ -4,6 +4,7 @@ package hma_pkg;
   // SIZING
   parameter int COLUMNS = 8;                 // MAC columns per slice, 2 to 8
   parameter int SLICES = 6;
+  parameter int SLICE_ROWS = 3;              // slices 2r and 2r+1 stand in row r
   parameter int LANES = 4;                   // 64-bit words per line
   parameter int SRAMS = 8;                   // per slice, two banks of four lanes
   parameter int ROWS = 256;

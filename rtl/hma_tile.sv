@@ -385,13 +385,13 @@ module hma_tile
   logic [LEN_W-1:0]     ret_len;
 
   logic [SLICES-1:0]    xbar_wr_valid;
-  logic                 xbar_wr_bank;
-  logic [7:0]           xbar_wr_row;
-  logic [LANES-1:0]     xbar_wr_mask;
-  logic [PAYLOAD_W-1:0] xbar_wr_data;
+  logic                 xbar_wr_bank [SLICE_ROWS];
+  logic [7:0]           xbar_wr_row [SLICE_ROWS];
+  logic [LANES-1:0]     xbar_wr_mask [SLICE_ROWS];
+  logic [PAYLOAD_W-1:0] xbar_wr_data [SLICE_ROWS];
   logic [SLICES-1:0]    xbar_rd_valid;
-  logic                 xbar_rd_bank;
-  logic [7:0]           xbar_rd_row;
+  logic                 xbar_rd_bank [SLICE_ROWS];
+  logic [7:0]           xbar_rd_row [SLICE_ROWS];
   logic [PAYLOAD_W-1:0] xbar_rd_data [SLICES];
 
   assign slot_info = {slot_end, slot_dst, slot_src, slot_opcode, slot_tag, slot_status, slot_cause, slot_addr, slot_len};
@@ -434,7 +434,7 @@ module hma_tile
 
   // TRANSMIT
   hma_mesh_tx #(
-    .DEPTH (12)
+    .DEPTH (13)
   ) u_mesh_tx (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_sync_n),
@@ -500,13 +500,13 @@ module hma_tile
     .scan_in        ('0),
     .scan_out       (),
     .xbar_wr_valid  (xbar_wr_valid[0]),
-    .xbar_wr_bank   (xbar_wr_bank),
-    .xbar_wr_row    (xbar_wr_row),
-    .xbar_wr_mask   (xbar_wr_mask),
-    .xbar_wr_data   (xbar_wr_data),
+    .xbar_wr_bank   (xbar_wr_bank[0]),
+    .xbar_wr_row    (xbar_wr_row[0]),
+    .xbar_wr_mask   (xbar_wr_mask[0]),
+    .xbar_wr_data   (xbar_wr_data[0]),
     .xbar_rd_valid  (xbar_rd_valid[0]),
-    .xbar_rd_bank   (xbar_rd_bank),
-    .xbar_rd_row    (xbar_rd_row),
+    .xbar_rd_bank   (xbar_rd_bank[0]),
+    .xbar_rd_row    (xbar_rd_row[0]),
     .xbar_rd_data   (xbar_rd_data[0]),
     .acc_start      (slice_acc_start[0]),
     .acc_shape      (slice_acc_shape[0]),
@@ -523,13 +523,13 @@ module hma_tile
     .scan_in        ('0),
     .scan_out       (),
     .xbar_wr_valid  (xbar_wr_valid[1]),
-    .xbar_wr_bank   (xbar_wr_bank),
-    .xbar_wr_row    (xbar_wr_row),
-    .xbar_wr_mask   (xbar_wr_mask),
-    .xbar_wr_data   (xbar_wr_data),
+    .xbar_wr_bank   (xbar_wr_bank[0]),
+    .xbar_wr_row    (xbar_wr_row[0]),
+    .xbar_wr_mask   (xbar_wr_mask[0]),
+    .xbar_wr_data   (xbar_wr_data[0]),
     .xbar_rd_valid  (xbar_rd_valid[1]),
-    .xbar_rd_bank   (xbar_rd_bank),
-    .xbar_rd_row    (xbar_rd_row),
+    .xbar_rd_bank   (xbar_rd_bank[0]),
+    .xbar_rd_row    (xbar_rd_row[0]),
     .xbar_rd_data   (xbar_rd_data[1]),
     .acc_start      (slice_acc_start[1]),
     .acc_shape      (slice_acc_shape[1]),
@@ -546,13 +546,13 @@ module hma_tile
     .scan_in        ('0),
     .scan_out       (),
     .xbar_wr_valid  (xbar_wr_valid[2]),
-    .xbar_wr_bank   (xbar_wr_bank),
-    .xbar_wr_row    (xbar_wr_row),
-    .xbar_wr_mask   (xbar_wr_mask),
-    .xbar_wr_data   (xbar_wr_data),
+    .xbar_wr_bank   (xbar_wr_bank[1]),
+    .xbar_wr_row    (xbar_wr_row[1]),
+    .xbar_wr_mask   (xbar_wr_mask[1]),
+    .xbar_wr_data   (xbar_wr_data[1]),
     .xbar_rd_valid  (xbar_rd_valid[2]),
-    .xbar_rd_bank   (xbar_rd_bank),
-    .xbar_rd_row    (xbar_rd_row),
+    .xbar_rd_bank   (xbar_rd_bank[1]),
+    .xbar_rd_row    (xbar_rd_row[1]),
     .xbar_rd_data   (xbar_rd_data[2]),
     .acc_start      (slice_acc_start[2]),
     .acc_shape      (slice_acc_shape[2]),
@@ -569,13 +569,13 @@ module hma_tile
     .scan_in        ('0),
     .scan_out       (),
     .xbar_wr_valid  (xbar_wr_valid[3]),
-    .xbar_wr_bank   (xbar_wr_bank),
-    .xbar_wr_row    (xbar_wr_row),
-    .xbar_wr_mask   (xbar_wr_mask),
-    .xbar_wr_data   (xbar_wr_data),
+    .xbar_wr_bank   (xbar_wr_bank[1]),
+    .xbar_wr_row    (xbar_wr_row[1]),
+    .xbar_wr_mask   (xbar_wr_mask[1]),
+    .xbar_wr_data   (xbar_wr_data[1]),
     .xbar_rd_valid  (xbar_rd_valid[3]),
-    .xbar_rd_bank   (xbar_rd_bank),
-    .xbar_rd_row    (xbar_rd_row),
+    .xbar_rd_bank   (xbar_rd_bank[1]),
+    .xbar_rd_row    (xbar_rd_row[1]),
     .xbar_rd_data   (xbar_rd_data[3]),
     .acc_start      (slice_acc_start[3]),
     .acc_shape      (slice_acc_shape[3]),
@@ -592,13 +592,13 @@ module hma_tile
     .scan_in        ('0),
     .scan_out       (),
     .xbar_wr_valid  (xbar_wr_valid[4]),
-    .xbar_wr_bank   (xbar_wr_bank),
-    .xbar_wr_row    (xbar_wr_row),
-    .xbar_wr_mask   (xbar_wr_mask),
-    .xbar_wr_data   (xbar_wr_data),
+    .xbar_wr_bank   (xbar_wr_bank[2]),
+    .xbar_wr_row    (xbar_wr_row[2]),
+    .xbar_wr_mask   (xbar_wr_mask[2]),
+    .xbar_wr_data   (xbar_wr_data[2]),
     .xbar_rd_valid  (xbar_rd_valid[4]),
-    .xbar_rd_bank   (xbar_rd_bank),
-    .xbar_rd_row    (xbar_rd_row),
+    .xbar_rd_bank   (xbar_rd_bank[2]),
+    .xbar_rd_row    (xbar_rd_row[2]),
     .xbar_rd_data   (xbar_rd_data[4]),
     .acc_start      (slice_acc_start[4]),
     .acc_shape      (slice_acc_shape[4]),
@@ -615,13 +615,13 @@ module hma_tile
     .scan_in        ('0),
     .scan_out       (),
     .xbar_wr_valid  (xbar_wr_valid[5]),
-    .xbar_wr_bank   (xbar_wr_bank),
-    .xbar_wr_row    (xbar_wr_row),
-    .xbar_wr_mask   (xbar_wr_mask),
-    .xbar_wr_data   (xbar_wr_data),
+    .xbar_wr_bank   (xbar_wr_bank[2]),
+    .xbar_wr_row    (xbar_wr_row[2]),
+    .xbar_wr_mask   (xbar_wr_mask[2]),
+    .xbar_wr_data   (xbar_wr_data[2]),
     .xbar_rd_valid  (xbar_rd_valid[5]),
-    .xbar_rd_bank   (xbar_rd_bank),
-    .xbar_rd_row    (xbar_rd_row),
+    .xbar_rd_bank   (xbar_rd_bank[2]),
+    .xbar_rd_row    (xbar_rd_row[2]),
     .xbar_rd_data   (xbar_rd_data[5]),
     .acc_start      (slice_acc_start[5]),
     .acc_shape      (slice_acc_shape[5]),

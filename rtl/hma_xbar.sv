@@ -34,17 +34,17 @@ module hma_xbar
 
   // SLICE PORTS
   output logic [SLICES-1:0]             xbar_wr_valid,
-  output logic                          xbar_wr_bank,
-  output logic [7:0]                    xbar_wr_row,
-  output logic [LANES-1:0]              xbar_wr_mask,
-  output logic [PAYLOAD_W-1:0]          xbar_wr_data,
+  output logic                          xbar_wr_bank [SLICE_ROWS],
+  output logic [7:0]                    xbar_wr_row [SLICE_ROWS],
+  output logic [LANES-1:0]              xbar_wr_mask [SLICE_ROWS],
+  output logic [PAYLOAD_W-1:0]          xbar_wr_data [SLICE_ROWS],
   output logic [SLICES-1:0]             xbar_rd_valid,
-  output logic                          xbar_rd_bank,
-  output logic [7:0]                    xbar_rd_row,
+  output logic                          xbar_rd_bank [SLICE_ROWS],
+  output logic [7:0]                    xbar_rd_row [SLICE_ROWS],
   input  logic [PAYLOAD_W-1:0]          xbar_rd_data [SLICES]
 );
 
-  localparam int STAGES = SLICE_READ_LATENCY + 2;    // hub register to hub return register, inclusive
+  localparam int STAGES = SLICE_READ_LATENCY + 3;    // hub register to hub return register, inclusive
 
   // WRITE HUB REGISTER
   always_ff @(posedge clk_core) begin
@@ -57,12 +57,17 @@ module hma_xbar
     end
   end
 
-  // The slices take the line only with their valid, so the line register has no enable
+  // The slices take the line only with their valid, so the line register has
+  // no enable. Each row of two slices has its own copy, placed at the row's
+  // height in the hub: one register driving all six slices needed 570 ps of
+  // wire and buffers.
   always_ff @(posedge clk_core) begin
-    xbar_wr_bank <= wr_bank;
-    xbar_wr_row <= wr_row;
-    xbar_wr_mask <= wr_mask;
-    xbar_wr_data <= wr_data;
+    for (int r = 0; r < SLICE_ROWS; r++) begin
+      xbar_wr_bank[r] <= wr_bank;
+      xbar_wr_row[r] <= wr_row;
+      xbar_wr_mask[r] <= wr_mask;
+      xbar_wr_data[r] <= wr_data;
+    end
   end
 
   // READ HUB REGISTER
@@ -78,8 +83,10 @@ module hma_xbar
 
   always_ff @(posedge clk_core) begin
     if (slot_valid && slot_line) begin
-      xbar_rd_bank <= slot_bank;
-      xbar_rd_row <= slot_row;
+      for (int r = 0; r < SLICE_ROWS; r++) begin
+        xbar_rd_bank[r] <= slot_bank;
+        xbar_rd_row[r] <= slot_row;
+      end
     end
   end
 
@@ -113,39 +120,52 @@ module hma_xbar
     end
   end
 
-  // HUB RETURN REGISTER
+  // ROW RETURN REGISTERS
   // The slice's read data is undefined outside its read cycle, so only the slice
   // that was read is passed, and lanes outside the mask are cleared on the way.
-  // The lane enables are registered a cycle ahead, four copies per lane, so no
-  // enable flop drives more than 16 gates of the 256-bit return mux.
+  // Each row of two slices is gathered into a register at the row's height in
+  // the hub, because the wire from the farthest slice to one hub register took
+  // 500 ps. The lane enables are registered a cycle ahead, four copies per lane,
+  // so no enable flop drives more than 16 gates.
   localparam int COPIES = 4;
   localparam int SPAN = WORD_W / COPIES;
 
   logic [COPIES-1:0]    lane_enable [SLICES][LANES];
-  logic [PAYLOAD_W-1:0] return_data;
+  logic [PAYLOAD_W-1:0] row_gather [SLICE_ROWS];
+  logic [PAYLOAD_W-1:0] row_data [SLICE_ROWS];
 
   always_ff @(posedge clk_core) begin
     for (int s = 0; s < SLICES; s++) begin
       for (int i = 0; i < LANES; i++) begin
-        lane_enable[s][i] <= {COPIES{stage_mask[STAGES-3][i] & stage_select[STAGES-3][s]}};
+        lane_enable[s][i] <= {COPIES{stage_mask[STAGES-4][i] & stage_select[STAGES-4][s]}};
       end
     end
   end
 
   always_comb begin
-    return_data = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < LANES; i++) begin
-        for (int c = 0; c < COPIES; c++) begin
-          return_data[WORD_W*i + SPAN*c +: SPAN] = return_data[WORD_W*i + SPAN*c +: SPAN]
-                                                 | (xbar_rd_data[s][WORD_W*i + SPAN*c +: SPAN] & {SPAN{lane_enable[s][i][c]}});
+    for (int r = 0; r < SLICE_ROWS; r++) begin
+      row_gather[r] = '0;
+      for (int s = 2 * r; s < 2 * r + 2; s++) begin
+        for (int i = 0; i < LANES; i++) begin
+          for (int c = 0; c < COPIES; c++) begin
+            row_gather[r][WORD_W*i + SPAN*c +: SPAN] = row_gather[r][WORD_W*i + SPAN*c +: SPAN]
+                                                     | (xbar_rd_data[s][WORD_W*i + SPAN*c +: SPAN] & {SPAN{lane_enable[s][i][c]}});
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    ret_data <= return_data;
+    for (int r = 0; r < SLICE_ROWS; r++) begin
+      row_data[r] <= row_gather[r];
+    end
+  end
+
+  // HUB RETURN REGISTER
+  // Rows that were not read hold zero, so the rows are simply ORed.
+  always_ff @(posedge clk_core) begin
+    ret_data <= row_data[0] | row_data[1] | row_data[2];
   end
 
   assign ret_valid = stage_valid[STAGES-1];
