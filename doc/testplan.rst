@@ -1,0 +1,104 @@
+Faille-HMA test plan
+====================
+
+The self-checking testbench ``hma_tb`` drives ``hma_tile`` (instance ``dut``) at its ports only, with the clocks of the specification (``clk_core`` 0.714 ns, ``clk_fabric`` 2.5 ns, asynchronous). It is written from the interface document (Faille-HMA interface) and takes every expected response from the Python reference model in ``model/``. The slices are tested where they stand, so ``dut.u_slice_0`` gets its activity and its checks from the tile's runs.
+
+Testbench
+---------
+
+The testbench has four parts, one module each:
+
+- ``hma_mesh_model``, the router. It sends request flits only on credits from the tile, takes response flits into an 8-deep input buffer and returns a credit for each flit that leaves that buffer. Its drain can run every cycle, stop, or run at random, which is how transmit credits are withheld. It resets with ``rst_core_n`` through its own two-stage synchronizer and returns its 8 credits 8 cycles after its reset ends.
+- ``hma_ahb_master``, the register bridge. It owns ``rst_fabric_n``, feeds ``ahb_hreadyout`` back as ``ahb_hready``, and holds an address phase while ``ahb_hready`` is low. Transfers may overlap (address phase of the next in the data phase of the last).
+- ``hma_response_checker``, which compares every response flit with the model.
+- ``hma_tb``, which reads the run's script from ``tests/cases/<run>/`` and steps through it.
+
+The generator ``model/gen_vectors.py`` writes each run's script and expected responses from the model (see the README in ``tests/cases``). The model applies requests in arrival order and labels each response with its stream. The checker holds the read stream and the write stream each to its own order and leaves them free against each other, as the interface allows. Errors of ACC and unknown opcodes may arrive at any point. ACC_DONE is a barrier: every response to a request that arrived before the ACC must come before its ACC_DONE, and every response to a request that arrived after it must come after. Where the specification leaves two outcomes open (an ACC sent while a commit is still pending), the script carries both and either is accepted.
+
+Checks that hold in every run:
+
+- The tile never sends without a credit, never returns more than 8 receive credits, and sends every flit with class 1 and the request's source as destination.
+- A response has no gap while the tile has held a transmit credit for 4 cycles.
+- After each core reset the tile returns its 8 credits in 8 consecutive cycles, starting 8 to 16 cycles after the pin rises, and returns none while it is in reset.
+- ``ahb_hresp`` is OKAY on every transfer. ``ahb_hreadyout`` is low from the fourth fabric cycle of a fabric reset, and never falls outside one.
+- While ``test_mode`` is 1, ``mesh_tx_valid`` and ``mesh_rx_credit`` stay low.
+- ACC_DONE reports exactly ``H * width_blocks * Cin * 9`` MAC cycles and at least as many run cycles.
+- A latency probe (workload, directed) sees the READ_DATA head at most 12 cycles after the READ.
+- Every expected response arrives, and none other. A run that ends with a response missing, or outlasts its watchdog, fails.
+
+A failed check prints a line starting with ``ERROR``. The run stops after 10 of them, prints ``BENCH FAIL`` and then calls ``$error``. Verilator stops at the first ``$error``, so ``BENCH FAIL`` is printed ahead of it and the simulator's own stop message comes last. A run without errors ends with ``BENCH PASS``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (plusargs)
+     - what it checks
+     - covers
+   * - ``+test=workload``
+     - The scratchpad mix: alternating 32-word READs and WRITEs at line-aligned addresses over all slices and both banks, back to back, with every transmit credit returned at once. Then the read latency on an idle tile, then a convolution (width 16, height 4, 3 input channels, ``COLUMNS`` output channels) in all six slices, operands loaded by WRITE packets and results read back. Prints the four figures below. It is the activity run for power.
+     - throughput and latency goals, O5, slice 0
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - 240 random READs and WRITEs of 1 to 128 words inside a small window, so that they overlap often, with sparse masks, random gaps, junk in every ignored field and lane, some requests with length, range or opcode errors, and stretches of random credit return. Seed 1 straddles slices 0 and 1, seed 2 slices 4 and 5 and the end of memory. The window is read back at the end.
+     - ordering, overlap, sparse writes
+   * - ``+test=errors``
+     - Every error cause, each answered as specified and without side effect: length and range limits and their order, unknown opcodes, ACC with mode off, ACC with an illegal shape. Early tail, head inside an open WRITE, a WRITE sent as SINGLE, surplus data flits, a complete WRITE left open, stray BODY and TAIL flits, READ and ACC sent as HEAD with body flits. DROPPED is polled after each group, and normal requests follow.
+     - L4
+   * - ``+test=backpressure``
+     - Transmit credits withheld with six 32-word READs queued, then short reads (1 to 4 words, one per cycle) with 30% credit return, short reads and writes with credits withheld, ten rounds of READs followed by overlapping WRITEs queued behind withheld credits (the WRITEs must wait for the older READs), ten rounds in which a WRITE overlaps exactly one queued READ (three READs a round, so that READ takes every place of the read queue), and long requests with 50% credit return.
+     - O4, credit rules
+   * - ``+test=reset_core``
+     - A core reset in the middle of READ and WRITE traffic, with STATUS.core_in_reset polled during it, then a READ in the first cycle in which the router holds a credit. A core reset with responses held by withheld credits, then a WRITE first. A core reset with accelerator mode committed, then an ACC as the first request (it waits for the push and runs). A core reset in traffic followed by an ACC. Test mode with the outputs held low, then a core reset.
+     - L1, L2, L5, L6 at the ports
+   * - ``+test=reset_fabric``
+     - A fabric reset in the middle of mesh traffic, which must carry on untouched, then a register write in the first fabric cycle after release, read back. The registers read their reset values, the reset set is pushed (an ACC gets ERROR mode), and a new configuration runs. A fabric reset during an ACC run, which completes on its snapshot. IRQ_STATUS cleared by a fabric reset and not set again by it.
+     - L3
+   * - ``+test=acc``
+     - ACC behind WRITEs of its operands and ahead of READs of its results, back to back. The interrupt and its RW1C status. An ACC held behind READs (credits withheld) while SHAPE is written twice without COMMIT (it runs the old set), and while a COMMIT settles (it runs the new set). A COMMIT during a run (the run keeps its snapshot). A COMMIT right behind a COMMIT. An ACC sent before its COMMIT settles (either set, whole). ACC with mode off, every kind of illegal shape, and legal shapes at each region limit, at width 64, at 8 input channels and at ``COLUMNS`` output channels. Shapes that use every weight tap of every column, and one (width 64, one input channel, results in the bank of the activations) that keeps the output packer at its highest rate against the feed's reads. Results are read back from all six slices.
+     - L3, commit rules
+   * - ``+test=registers``
+     - Reset values of every register, read and write of every RW field (all ones, patterns, walking ones), read-only registers, COMMIT reading 0, unmapped offsets (including aliases of mapped ones), narrow, idle and deselected transfers, a SEQ transfer, overlapped transfers, STATUS.update_pending right after COMMIT, DROPPED, IRQ_STATUS and ``irq`` against IRQ_ENABLE, STATUS.acc_busy during a run, ID.
+     - register port
+   * - ``+test=directed``
+     - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. READs and WRITEs on one address back to back.
+     - O1, O2, O3, sparse writes
+   * - ``+test=model``
+     - Every scenario of the protocol model checking (``tests/cases/model_*.txt``), each started from both resets. The model gives the responses. Words that a scenario reads before it writes them are written first. Where a scenario allows two outcomes (an ACC right after a fabric reset runs on the pushed set or gets ERROR mode), either is accepted.
+     - model-checking counterexamples
+
+The sign-off command appends ``+period_ns`` (the period of ``clk_core``), which sets the core clock.
+
+Figures
+-------
+
+The workload prints these lines, which sign-off reads against the goals of the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - goal
+   * - ``spm_rx_flits_per_cycle``
+     - flits received by the tile in the mix, over the cycles from the first to the last of them, inclusive
+     - at least 1.0
+   * - ``spm_tx_flits_per_cycle``
+     - the same for the flits the tile sends in answer to the mix
+     - at least 1.0
+   * - ``spm_read_latency_cycles``
+     - cycles from a READ head valid on ``mesh_rx_*`` to its response head valid on ``mesh_tx_*``, idle tile
+     - at most 12
+   * - ``acc_macs_per_column_cycle``
+     - ``W * H * Cin * 9`` over the MAC cycles of ACC_DONE
+     - at least 8.0
+
+Not covered here
+----------------
+
+- Scan shift through the chains, and ``scan_en``, which stays 0. The scan simulation covers them.
+- DROPPED wrapping past 65,535, which would take that many flits.
+- Overlapping convolution regions, whose results are unspecified.
+- A core reset during an ACC run, which the specification does not define beyond clearing the array.
+- The scenarios ``model_tx_fairness`` and ``model_tx_gap`` read from word 12,288 (0x3000) and above, so their READs are answered with ERROR range and never wait for transmit room. The directed run makes the same two checks inside the address range.
