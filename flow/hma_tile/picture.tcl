@@ -1,12 +1,14 @@
-# The placed tile with the router's overflowed gcells marked, drawn by
-# OpenROAD's viewer from the DEF, because the place and route tool draws no
-# picture.
-#   QT_QPA_PLATFORM=offscreen openroad -gui flow/hma_tile/picture.tcl
+# Pictures of the placed tile, drawn by OpenROAD's viewer from the DEF,
+# because the place and route tool draws none: the layout, or the placement
+# density with the router's overflowed gcells marked.
+#   PICTURE=layout|congestion QT_QPA_PLATFORM=offscreen openroad -gui flow/hma_tile/picture.tcl
 source flow/hma_tile/setup.tcl
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "congestion"}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
 
 # The viewer stays open on an error, so a missing input ends the run here.
 set report $build/reports/congestion.rpt
-if {![file exists $report] || ![file exists $build/place.def]} {
+if {($picture eq "congestion" && ![file exists $report]) || ![file exists $build/place.def]} {
   puts stderr "picture: $report or $build/place.def is missing"
   exit 1
 }
@@ -20,17 +22,23 @@ foreach lef $block_lefs {
 }
 read_def $build/place.def
 
-set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $report]
-gui::select_marker_category $markers
-
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Standard cells are far below a pixel at this width, so the layout picture
+# shows where they stand by their density.
 gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+if {$picture eq "congestion"} {
+  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $report]
+  gui::select_marker_category $markers
+  gui::set_display_controls "Layers/*" visible false
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -width 1400 [file normalize $build/congestion.png]
+  -width $width [file normalize $build/$picture.png]
 exit

@@ -89,6 +89,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# The first round leaves the crossbar's row buses to the slices a few tens of
+# ps short on weak drivers and chains of small buffers (run tile-place-3).
+# A second round with margin for routing sizes them up.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100
+detailed_placement
 improve_placement
 check_placement
 
