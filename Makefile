@@ -11,7 +11,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 BLACK_BOXES_hma_slice :=
 BLACK_BOXES_hma_tile := hma_slice
 
-.PHONY: all synth floorplan place clock route eco versions clean $(LEVELS)
+.PHONY: all synth floorplan place clock route eco versions clean ci $(LEVELS)
 all: place
 
 # A failed step prints the end of its log.
@@ -95,4 +95,10 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/reports build/$(level)/*.odb build/$(level)/*.def build/$(level)/*.log)
 
 include tools/equiv.mk
+include murphi/model.mk
 include flow/hma_tile/tile.mk
+
+# The test command: function checks, the flow at full size, the project's
+# checks on it and the equivalence proof.
+ci:
+	bash scripts/ci.sh

@@ -257,8 +257,13 @@ def main():
     except Exception as error:
         tally.run("pending", lambda: (False, f"{arguments.pending} can't be read: {error}"))
         pending = []
-    for kind in ("setup", "hold"):
-        tally.run(f"{kind} slack", check_slack, reports / f"{stage}.rpt", level, kind, pending)
+    tally.run("setup slack", check_slack, reports / f"{stage}.rpt", level, "setup", pending)
+    # Hold is repaired once the clock tree stands; before it the clocks are
+    # ideal and a hold figure says nothing about the layout.
+    if stage == "place":
+        print(f"SKIP  {'hold slack':<14} ideal clocks at the place stage; judged from the clock stage on")
+    else:
+        tally.run("hold slack", check_slack, reports / f"{stage}.rpt", level, "hold", pending)
     return tally.close()
 
 

@@ -1,0 +1,66 @@
+#!/bin/bash
+# Runs every CI step, prints one line per step and a closing count.
+set -u
+
+THREADS="${THREADS:-4}"
+export THREADS
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), log $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off run passes when its verdict is PARTIAL or OPEN.
+signoff_step() {
+  local out="$1"
+  shift
+  signoff run "$@" --out "$out"
+}
+
+# FUNCTION
+# The bench and mutants run beside the flow, which keeps its own threads.
+(
+  step model_tests python3 -m pytest -q model
+  step slice_function signoff_step build/signoff/ci-hma_slice signoff/hma_slice.toml --only lock,design,bench,mutants -j 4
+  step tile_function signoff_step build/signoff/ci-hma_tile signoff/hma_tile.toml --only lock,design,bench,mutants -j 4
+  echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
+) &
+function_job=$!
+
+# FLOW, at full size at both levels
+step flow make THREADS="$THREADS" place
+step slice_floorplan python3 scripts/check_floorplan.py hma_slice build/hma_slice/place.def
+step tile_floorplan python3 scripts/check_floorplan.py hma_tile build/hma_tile/place.def
+step slice_flow_reports python3 scripts/check_flow.py hma_slice place
+step slice_route_reports python3 scripts/check_flow.py hma_slice route
+step tile_flow_reports python3 scripts/check_flow.py hma_tile place
+step slice_early signoff_step build/signoff/ci-hma_slice.early signoff/hma_slice.toml --early build/hma_slice/place.def
+step tile_early signoff_step build/signoff/ci-hma_tile.early signoff/hma_tile.toml --early build/hma_tile/place.def
+step equivalence make THREADS="$THREADS" EQUIV_STAGE_hma_slice=route equiv
+
+wait "$function_job"
+read -r function_passed function_failed function_failures < build/ci/function.result || true
+passed=$((passed + ${function_passed:-0}))
+failed=$((failed + ${function_failed:-1}))
+[ -n "${function_failures:-}" ] && failures+=($function_failures)
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
