@@ -19,27 +19,27 @@ Ordinary operation
      - One arrival-ordered receive queue: on a read, read, write, write mix of 16-word requests the second read waits for the read engine and blocks both writes, so 12 flits move in 15 cycles (0.80 per link).
      - serious
      - Separate read-request, write-request and write-data queues with arrival stamps.
-     - TBD-O1
+     - ``+test=directed`` (O1 groups at 1.0 flit per cycle per link)
    * - O2
      - A read and a write on lines of equal parity in one slice meet in one bank; the write slips a cycle and never recovers, so 32-word pairs give 10 flits in 11 cycles (0.91).
      - serious
      - Two-line write buffer; a line that lost the bank is written in the next cycle the bank is free.
-     - TBD-O2
+     - ``+test=directed`` (O2 lines), ``+test=workload``
    * - O3
      - A write at word 1 of 128 words covers lines 0 to 32: 33 data flits, not 32.
      - minor
      - Every counter and queue is sized for 33 data flits.
-     - TBD-O3
+     - ``+test=directed`` (writes at words 1 and 3, read back)
    * - O4
      - 4-word reads arriving one per cycle each need two transmit flits, so the read pipeline overruns the transmit queue.
      - minor
      - A line is issued only with transmit room reserved for it and its response head.
-     - TBD-O4
+     - ``+test=backpressure``
    * - O5
      - With activations and results split by bank, software must load on even lines only, doubling the packets.
      - minor
      - Contiguous regions; bank control arbitrates each SRAM, the feed's read wins, the packer buffers two lines.
-     - TBD-O5
+     - ``+test=workload``, ``+test=acc`` (packer at its highest rate)
 
 Limits, errors and mode changes
 -------------------------------
@@ -57,32 +57,32 @@ Limits, errors and mode changes
      - The router holds full credits at reset release and sends a READ at once, while the tile's receive register is still in reset; the flit and its credit are lost.
      - serious
      - Credit counters reset to zero; each receiver returns its depth a fixed number of cycles after its own reset ends.
-     - TBD-L1
+     - ``+test=reset_core`` (READ in the first cycle with a credit)
    * - L2
      - After a core reset alone the core copy of MODE reads scratchpad while the register reads accelerator, so every ACC gets ERROR.
      - serious
      - Core copy resets not loaded; the fabric side pushes again when it sees the core reset end; ACC waits until loaded.
-     - TBD-L2
+     - ``+test=reset_core`` (ACC first after a core reset in accelerator mode)
    * - L3
      - A register write right after a fabric reset, or during a handshake, changes the source mid-copy or is never carried.
      - serious
      - Holding register loaded between handshakes, pending flag, STATUS.update_pending, rule in the interface document.
-     - TBD-L3
+     - ``+test=reset_fabric``, ``+test=acc``
    * - L4
      - A WRITE of length 8 followed by one data flit marked tail, then a READ: framing by length writes the READ head as data.
      - serious
      - Framing by flit kind; an early tail or a head inside a packet ends the write with ERROR; surplus flits are dropped, counted and return their credit.
-     - TBD-L4
+     - ``+test=errors``
    * - L5
      - A core reset of one tile while the mesh runs tears a half-sent packet, and routers keep its path reserved.
      - serious
      - The core reset covers the whole mesh (integration rule); the router model resets with the tile.
-     - TBD-L5
+     - ``+test=reset_core`` (router model resets with the tile); integration notes
    * - L6
      - In scan shift, ``mesh_tx_valid`` and ``mesh_rx_credit`` toggle with scan data and the router counts false credits.
      - minor
      - Both held low while ``test_mode`` is 1; the link is reset after test mode.
-     - scan shift simulation (not built yet)
+     - ``+test=reset_core`` (outputs in test mode); scan shift simulation (not built yet)
 
 Budgets
 -------
@@ -100,12 +100,12 @@ Budgets
      - A row of eight SRAMs in a 162 um slice leaves 28 um for pin channels, where 278 pins per shared channel on M3 and M5 need about 33 um.
      - serious
      - Slice about 172 x 102 um with 10 um shared and 5 um end channels.
-     - slice global route (not run yet)
+     - slice global route, run slice-c8-2: no overflow, tightest gcell 117%
    * - B2
      - The crossbar run vertically in the 12 um channel needs 566 to 822 of its about 580 vertical tracks.
      - serious
      - The hub fans out in its own strip; each row's buses run east on M6 at the row's height.
-     - tile global route (not run yet)
+     - tile global route, run tile-place-1: no overflow in the channel
    * - B3
      - At 2.3 to 3.8 W/mm² a 50 um bump pitch gives 1.8 to 3.0% drop, over the tile's 2% share.
      - serious
@@ -115,7 +115,7 @@ Budgets
      - The trunk on M7 (vertical), a missing root-to-hub leg and a 150 ps slice tree gave 700 ps of insertion against 650.
      - serious
      - Trunk on M6 then M7, root in the channel, per-leg budget near 450 to 500 ps, fishbone along the mesh port registers.
-     - insertion and skew script (not built yet)
+     - slice sign-off clocks, run slice-c8-2 (253 ps, 37.6 ps skew); tile tree and the flat script not built yet
    * - B5
      - The workload clocks most SRAMs a fraction of cycles, so a check on average power passes while the view gives 3.77 mW at every-cycle access.
      - serious
@@ -143,7 +143,7 @@ Second round
      - Software writes WIDTH and then HEIGHT while an ACC waits behind a long read. WIDTH is pushed alone, the read ends, and the ACC runs on a shape that was never set (64 x 20 instead of 16 x 20 or 64 x 5), overrunning the slice.
      - serious
      - Registers reach the core only as a set, on a write to COMMIT.
-     - TBD-R1
+     - ``+test=acc`` (SHAPE written twice without COMMIT while an ACC waits)
    * - R2
      - In one mesh row, two tiles each fill their transmit queue with responses; the requests then filling the shared router buffers block the responses that would drain them, and the row hangs.
      - serious
@@ -158,12 +158,12 @@ Second round
      - The AHB bridge leaves reset first and writes MODE while the register block is still in reset; the slave answers OKAY and the write is lost.
      - serious
      - ``ahb_hreadyout`` held low while the register block is in reset; the bridge returns it on ``ahb_hready``.
-     - TBD-R4
+     - ``+test=reset_fabric`` (register write in the first fabric cycle after release)
    * - R5
      - A WRITE whose lane masks disagree with its address and length has two readings (complete, or short), and a mask lane outside the range overwrites words that an older read may still return.
      - minor
      - Lanes are written only when in the mask and in the range; length counts by line position; a cleared lane in range is a sparse write.
-     - TBD-R5
+     - ``+test=directed`` (sparse write), ``+test=random``
    * - R6
      - The slice grid is frozen without headroom, and the kit update's 12% of wire capacitance lifts a 0.97% drop over the 1% limit of the ECO configuration.
      - serious

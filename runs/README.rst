@@ -1,0 +1,107 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+     - cells
+   * - trial-synthesis
+     - 4b88f6f
+     - both
+     - synthesis
+     - +3 (estimate)
+     -
+     -
+     -
+     -
+     - 5,424 (slice)
+     - 31,491 slice, 30,985 tile's own, at 6 columns
+   * - slice-place-1
+     - e14c792
+     - slice, 6 columns
+     - placement
+     - 0 (+41.1 worst)
+     - 0
+     - met (ideal clocks)
+     -
+     -
+     - 6,710
+     - 35,006 placed
+   * - tile-place-1
+     - ac85d24
+     - tile
+     - placement, global route
+     - -107
+     - -6,000
+     - not judged
+     - 0
+     -
+     - 6,258 (scan netlist)
+     - 30,985 synthesized
+   * - slice-c8-2
+     - a2b2ea7
+     - slice, 8 columns
+     - detailed route, sign-off slack, clocks, electrical
+     - +28.0 (sign-off)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,393 (scan netlist)
+     - 41,895 synthesized, 46,994 routed
+   * - bench-1
+     - 3685ec5
+     - tile
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 of 11 runs pass
+   * - tile-place-2
+     - a2b2ea7
+     - tile
+     - placement
+     - -112.4
+     - -4,957
+     - not judged
+     -
+     -
+     - 8,090
+     - 44,514 placed
+   * - tile-place-3
+     - 5846193
+     - tile
+     - placement
+     - 0 (+28.3 worst)
+     - 0
+     - not judged (ideal clocks)
+     -
+     -
+     - 8,912
+     - 34,829 synthesized, 50,464 placed
+   * - bench-2
+     - 5deaeab
+     - both
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15 of 15 bench items; mutants pass with 2 and 5 survivors
