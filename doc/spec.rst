@@ -219,7 +219,7 @@ Clocks and resets
      - 75 ps
      - 8 ps
 
-The two clocks are asynchronous. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1). Both reset pins pass two-stage synchronizers in their own domain for both edges, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset) and a raw assertion would reach their inputs at any point of the cycle. In test mode the synchronizers are bypassed and the reset comes from the pin. The slice receives the synchronized core reset on its ``rst_core_n`` port. Datapath registers that need no reset have none.
+The two clocks are asynchronous. The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode`` = 1). Both reset pins pass two-stage synchronizers in their own domain for both edges, because every register resets synchronously (ASAP7's scan flip-flops have no asynchronous reset) and a raw assertion would reach their inputs at any point of the cycle. Scan needs no bypass around them: a synchronous reset acts only through a register's functional input, which shift does not use, and capture loads the synchronizer's own flops. The slice receives the synchronized core reset on its ``rst_core_n`` port, through a register of its own next to it, as it does its run start and shape. Datapath registers that need no reset have none.
 
 The core clock is 714 ps, one quarter of the 5.6 Gb/s HBM3 pin rate, so the mesh stays ratio-locked. It is met at SS with 5% on-chip variation, and hold is met at FF too.
 
