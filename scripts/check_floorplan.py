@@ -987,7 +987,7 @@ def default_lefs(level):
     if not flow_home:
         raise ValueError("FLOW_HOME is not set, so the kit's LEFs can't be found")
     lefs = [Path(flow_home) / "platforms" / "asap7" / "lef" / name for name in KIT_LEFS]
-    slice_abstract = ROOT / "build" / "hma_tile" / "slice_views" / "hma_slice.lef"
+    slice_abstract = ROOT / "build" / "hma_slice" / "views" / "hma_slice.lef"
     if level == "hma_tile" and slice_abstract.exists():
         lefs.append(slice_abstract)
     return lefs

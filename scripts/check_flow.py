@@ -64,6 +64,10 @@ def check_constrained(report):
     if not report.exists():
         return False, f"{report} is missing (check_setup -verbose is not written by the stage)"
     findings = [line.strip() for line in report.read_text().splitlines() if line.strip()]
+    # A block's timing view gives its pins one arc each, and the timer warns
+    # that it can't tell which of them switch together. This constrains
+    # nothing and is left out, by its message number alone.
+    findings = [line for line in findings if not line.startswith("[WARNING STA-3792]")]
     headlines = [line for line in findings if not line.startswith(("Warning:", "Error:"))]
     warnings = [line for line in findings if line.startswith(("Warning:", "Error:"))]
     if warnings:

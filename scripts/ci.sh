@@ -43,7 +43,7 @@ signoff_step() {
 function_job=$!
 
 # FLOW, at full size at both levels
-step flow make THREADS="$THREADS" place
+step flow make THREADS="$THREADS" place hma_slice-views
 step slice_floorplan python3 scripts/check_floorplan.py hma_slice build/hma_slice/place.def
 step tile_floorplan python3 scripts/check_floorplan.py hma_tile build/hma_tile/place.def
 step slice_flow_reports python3 scripts/check_flow.py hma_slice place

@@ -26,13 +26,17 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # PORT BUDGETS (Faille-HMA slice port budgets)
+# The first entry that matches a port binds, so the named inputs with a
+# minimum delay come before the rest.
+[[timing.port]]
+name = ["xbar_wr_*", "xbar_rd_valid", "xbar_rd_bank", "xbar_rd_row", "acc_start", "acc_shape", "rst_core_n"]
+input_ns = [0.04, 0.30]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-[[timing.port]]
-name = ["xbar_wr_*", "xbar_rd_valid", "xbar_rd_bank", "xbar_rd_row", "acc_start", "acc_shape", "rst_core_n"]
-input_ns = [0.04, 0.30]
