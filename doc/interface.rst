@@ -252,6 +252,7 @@ Requests are served in two streams, reads and writes, each in arrival order. The
 - READ_DATA responses leave in the arrival order of their READs, and WRITE_ACK responses in the arrival order of their WRITEs. An ERROR for a READ or a WRITE takes the place of that request's normal response in its stream.
 - ACC is a barrier. It starts when every READ and WRITE that arrived before it has finished and its response has been queued. READs and WRITEs that arrive after it wait until the run has ended and ACC_DONE has been queued. While the array runs, the tile consumes no flit from its receive queues and returns no credit.
 - An ERROR for an ACC or for an unknown opcode may leave in any order relative to the responses of the other streams.
+- When a response to a WRITE and a response to a READ, ACC or unknown opcode are ready in the same cycle, the WRITE's goes first if the previous response on ``mesh_tx_*`` answered a READ, ACC or unknown opcode, and the other goes first if it answered a WRITE or if none has been sent since the core reset.
 - Two WRITEs to the same word are written in arrival order.
 
 Throughput

@@ -13,7 +13,7 @@ The testbench has four parts, one module each:
 - ``hma_response_checker``, which compares every response flit with the model.
 - ``hma_tb``, which reads the run's script from ``tests/cases/<run>/`` and steps through it.
 
-The generator ``model/gen_vectors.py`` writes each run's script and expected responses from the model (see the README in ``tests/cases``). The model applies requests in arrival order and labels each response with its stream. The checker holds the read stream and the write stream each to its own order and leaves them free against each other, as the interface allows. Errors of ACC and unknown opcodes may arrive at any point. ACC_DONE is a barrier: every response to a request that arrived before the ACC must come before its ACC_DONE, and every response to a request that arrived after it must come after. Where the specification leaves two outcomes open (an ACC sent while a commit is still pending), the script carries both and either is accepted.
+The generator ``model/gen_vectors.py`` writes each run's script and expected responses from the model (see the README in ``tests/cases``). The model applies requests in arrival order and labels each response with its stream. The checker holds the read stream and the write stream each to its own order and leaves them free against each other, as the interface allows. Where the order between them is fixed (a READ_DATA waiting for transmit room, and the turn of the two streams right after a core reset), the script gives a response the most responses of other streams that may leave between it and the previous response of its stream, or the last core reset. Errors of ACC and unknown opcodes may arrive at any point. ACC_DONE is a barrier: every response to a request that arrived before the ACC must come before its ACC_DONE, and every response to a request that arrived after it must come after. Where the specification leaves two outcomes open (an ACC sent while a commit is still pending), the script carries both and either is accepted.
 
 Checks that hold in every run:
 
@@ -56,14 +56,14 @@ Runs
      - A fabric reset in the middle of mesh traffic, which must carry on untouched, then a register write in the first fabric cycle after release, read back. The registers read their reset values, the reset set is pushed (an ACC gets ERROR mode), and a new configuration runs. A fabric reset during an ACC run, which completes on its snapshot. IRQ_STATUS cleared by a fabric reset and not set again by it.
      - L3
    * - ``+test=acc``
-     - ACC behind WRITEs of its operands and ahead of READs of its results, back to back. The interrupt and its RW1C status. An ACC held behind READs (credits withheld) while SHAPE is written twice without COMMIT (it runs the old set), and while a COMMIT settles (it runs the new set). A COMMIT during a run (the run keeps its snapshot). A COMMIT right behind a COMMIT. An ACC sent before its COMMIT settles (either set, whole). ACC with mode off, every kind of illegal shape, and legal shapes at each region limit, at width 64, at 8 input channels and at ``COLUMNS`` output channels. Shapes that use every weight tap of every column, and one (width 64, one input channel, results in the bank of the activations) that keeps the output packer at its highest rate against the feed's reads. Results are read back from all six slices.
+     - ACC behind WRITEs of its operands and ahead of READs of its results, back to back. The interrupt and its RW1C status. An ACC held behind READs (credits withheld) while SHAPE is written twice without COMMIT (it runs the old set), and while a COMMIT settles (it runs the new set). A COMMIT during a run (the run keeps its snapshot). A COMMIT right behind a COMMIT. An ACC sent before its COMMIT settles (either set, whole). ACC with mode off, every kind of illegal shape, and legal shapes at each region limit, at width 64, at 8 input channels and at ``COLUMNS`` output channels. Shapes that use every weight tap of every column, and one (width 64, one input channel, results in the bank of the activations) that keeps the output packer at its highest rate against the feed's reads. Shapes one block wide with heights 2 to 9, whose runs end with the last operand address on each SRAM of the slice in turn and results still to be written there, so a feed read left on after the last tap stops the run. Results are read back from all six slices.
      - L3, commit rules
    * - ``+test=registers``
      - Reset values of every register, read and write of every RW field (all ones, patterns, walking ones), read-only registers, COMMIT reading 0, unmapped offsets (including aliases of mapped ones), narrow, idle and deselected transfers, a SEQ transfer, overlapped transfers, STATUS.update_pending right after COMMIT, DROPPED, IRQ_STATUS and ``irq`` against IRQ_ENABLE, STATUS.acc_busy during a run, ID.
      - register port
    * - ``+test=directed``
-     - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. READs and WRITEs on one address back to back.
-     - O1, O2, O3, sparse writes
+     - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. For every bit of the line address, a READ and a WRITE whose first lines differ in that bit alone (set in the WRITE's line, then in the READ's), each group measured on its own at 1.0 flit per cycle: a WRITE held by an older READ that overlaps it, with two READs of the pair behind it, and a WRITE that arrives while the READ of the pair runs. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. The turn after a core reset, 22 times: a WRITE of four lines cut short by a READ head after three data flits has its ERROR ready in the same cycle as the READ_DATA, which must leave first. The two first lines differ in one bit and the ranges don't overlap, so a READ held back by an overlap check that is too wide loses its turn. READs and WRITEs on one address back to back.
+     - O1, O2, O3, sparse writes, order of the streams
    * - ``+test=model``
      - Every scenario of the protocol model checking (``tests/cases/model_*.txt``), each started from both resets. The model gives the responses. Words that a scenario reads before it writes them are written first. Where a scenario allows two outcomes (an ACC right after a fabric reset runs on the pushed set or gets ERROR mode), either is accepted.
      - model-checking counterexamples
@@ -101,4 +101,20 @@ Not covered here
 - DROPPED wrapping past 65,535, which would take that many flits.
 - Overlapping convolution regions, whose results are unspecified.
 - A core reset during an ACC run, which the specification does not define beyond clearing the array.
-- The scenarios ``model_tx_fairness`` and ``model_tx_gap`` read from word 12,288 (0x3000) and above, so their READs are answered with ERROR range and never wait for transmit room. The directed run makes the same two checks inside the address range.
+
+Surviving mutants
+-----------------
+
+A mutant that no run catches gets a better test, and the RTL is never changed to remove one. These survivors of the sign-off draws are left, because no input at the ports that the specification defines shows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - ``hma_mac_column``, a radix-4 digit of weight bits 111 marked negative (a digit of -0), tile draw
+     - The negative mark inverts the digit's zero row to all ones and adds 1 in the next row, which sums to the value of a positive zero. A bit-level comparison of the multiply stage with and without the mark over all 65,536 weight and activation pairs gives the same contribution to the accumulator, so the mutant is equivalent.
+   * - ``hma_operand_feed``, ``tap_q`` without its reset, slice 3 in the tile draw and slice 0 in the slice draw
+     - The run sequencer resets its tap slot, so ``tap_q`` is empty after six cycles of core reset. A stale tap could only outlast a core reset of four or five cycles during a run, which the specification leaves undefined beyond clearing the array, so no run applies one. In the tile draw the mutant sits in slice 3, whose ``acc_mac_active`` the tile doesn't use.
+   * - ``hma_bank_ctrl``, SRAM 2 enabled during reset, slice draw
+     - The write enable is held low in reset, so the SRAM is read and keeps every word. Each user of the bank's read register takes only the lanes of a read of its own, which replaces the data read in reset. The only effect is SRAM power during reset.

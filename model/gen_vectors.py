@@ -107,14 +107,15 @@ class Run:
             for response in self.tile.receive(flit):
                 self.expect_response(response, figure=figure)
 
-    def limit(self, first, passing):
-        """The first read response expected from entry first on may be passed
-        by at most `passing` responses of other streams."""
+    def limit(self, first, passing, side=hm.STREAM_READ):
+        """The first response expected from entry first on whose stream is on
+        the side of `side` (hm.READ_SIDE or the write stream) may be passed by
+        at most `passing` responses of other streams."""
         for entry in self.expect[first:]:
-            if entry["stream"] == hm.STREAM_READ:
+            if (entry["stream"] in hm.READ_SIDE) == (side in hm.READ_SIDE):
                 entry["limit"] = passing
                 return
-        raise ValueError("no read response to bound")
+        raise ValueError("no response to bound")
 
     def wait(self):
         self.command(CMD_WAIT_RESP, 0, len(self.expect))
@@ -384,6 +385,29 @@ def fork_acc(run, addr, length):
 
 def slice_word(index, offset):
     return index * hm.SLICE_WORDS + offset
+
+
+def bit_pairs(rng, bits=12):
+    """A WRITE and a READ range for every bit of the line address, whose first
+    lines differ in that bit alone, once with the bit set in the WRITE's line
+    and once in the READ's. Ranges are line aligned and up to 4 lines long,
+    no two of them meet, and 16 lines of memory follow each first line."""
+    lines = hm.TILE_WORDS // hm.LANES
+    taken = set()
+    pairs = []
+    for bit in range(bits):
+        size = min(4, 1 << bit)
+        for write_high in (True, False):
+            while True:
+                low = rng.randrange(0, lines, size) & ~(1 << bit)
+                high = low | (1 << bit)
+                span = set(range(low, low + size)) | set(range(high, high + size))
+                if high + 16 <= lines and not span & taken:
+                    break
+            taken |= span
+            write, read = (high, low) if write_high else (low, high)
+            pairs.append((write * hm.LANES, read * hm.LANES, size * hm.LANES))
+    return pairs
 
 
 # RUNS
@@ -973,6 +997,22 @@ def acc_run():
         run.acc()
         run.read_results(shape)
         run.wait()
+
+    # One block wide, heights 2 to 9: the run's last operand address falls on
+    # each SRAM of the slice in turn, and the last block leaves results for
+    # that SRAM to the drain (out_base picks their bank where the height is
+    # even). A feed read that stays on after the last tap holds off the
+    # packer there, and the run never ends.
+    run.note("drain on every SRAM")
+    for sram in range(hm.PKG["SRAMS"]):
+        height = sram + 2
+        out_base = 64 if height % 2 else 65 - sram // hm.LANES
+        shape = Shape(1, height, 1, 2, act_base=8, weight_base=16, out_base=out_base)
+        run.configure(shape)
+        run.load_operands(shape)
+        run.acc()
+        run.read_results(shape)
+        run.wait()
     run.finish()
     return run
 
@@ -1089,6 +1129,35 @@ def registers():
     return run
 
 
+def turns_after_reset(run):
+    """A WRITE of four lines cut short by a READ head after three data flits.
+
+    The READ arrives while the WRITE runs, and the WRITE's ERROR is ready in
+    the same cycle as the READ's response, so right after a core reset the
+    READ_DATA must leave first. The first lines of the two differ in one bit
+    and the ranges don't overlap, so a READ held back by an overlap check
+    that is too wide loses its turn.
+    """
+    lines = hm.TILE_WORDS // hm.LANES
+    pairs = []
+    for bit in range(12):
+        for write_high in (True, False) if bit >= 2 else (True,):
+            low = run.rng.randrange(0, lines - (1 << bit) - 4) & ~(1 << bit)
+            high = low | (1 << bit)
+            pairs.append((high, low) if write_high else (low, high))
+    for _, read in pairs:
+        run.write_random(read * hm.LANES, 4)
+    run.wait()
+    for write, read in pairs:
+        run.core_reset()
+        side = run.tile.first_in_tie()
+        first = len(run.expect)
+        partial_write(run, write * hm.LANES, 16, 3, hm.KIND_BODY)
+        run.read(read * hm.LANES, 4)
+        run.limit(first, 0, side)
+        run.wait()
+
+
 def directed():
     run = Run("directed")
     run.start()
@@ -1120,6 +1189,35 @@ def directed():
         run.write_random(writes + 32 * (pair % 8) + 4 * (pair // 8 % 2), 32)
     run.wait()
     run.measure_end(2, require=True)
+
+    # Every pair of ranges below differs in one bit of the first line, so an
+    # overlap check that loses or sticks a bit of either range serializes the
+    # pair. Each group is measured alone, because a lost cycle shows only
+    # where nothing else is ready to fill it. In the first kind of group the
+    # WRITE waits for an older READ that does overlap it, so it is still
+    # running when the READs behind it are ready. In the second the WRITE
+    # arrives while the READ runs.
+    run.note("O1 one line bit apart")
+    pairs = bit_pairs(run.rng)
+    for write, read, length in pairs:
+        run.fill(write, 64)
+        run.write_random(read, length)
+    run.wait()
+    for index, (write, read, length) in enumerate(pairs):
+        run.idle(20)
+        run.measure_begin(16 + index)
+        run.read(write, 64)
+        run.write_random(write, length)
+        run.read(read, length)
+        run.read(read, length)
+        run.wait()
+        run.measure_end(16 + index, require=True)
+        run.idle(20)
+        run.measure_begin(64 + index)
+        run.read(read, length)
+        run.write_random(write, length)
+        run.wait()
+        run.measure_end(64 + index, require=True)
 
     run.note("O3 33 data flits")
     run.fill(0, 136)
@@ -1163,6 +1261,9 @@ def directed():
             run.write_random(0x0200 + index, 1)
         run.wait()
         run.drain(DRAIN_ALWAYS)
+
+    run.note("turns after a core reset")
+    turns_after_reset(run)
 
     run.note("long read after a full queue")
     run.fill(0x2080, 8)

@@ -60,6 +60,10 @@ STREAM_WRITE = 1
 STREAM_OTHER = 2
 STREAM_ACC = 3
 
+# Sides of the transmit arbiter: responses to READs, ACCs and unknown opcodes
+# against responses to WRITEs
+READ_SIDE = (STREAM_READ, STREAM_OTHER, STREAM_ACC)
+
 
 # FLITS
 
@@ -341,6 +345,7 @@ class Tile:
         self.write = None
         self.assume = None
         self.assumed = {}
+        self.turn = STREAM_READ
 
     def copy(self):
         return copy.deepcopy(self)
@@ -376,8 +381,25 @@ class Tile:
         if kind in (KIND_HEAD, KIND_SINGLE):
             responses = self._close_for_head()
             responses += self._head(Request(flit))
-            return responses
-        return self._data(flit)
+        else:
+            responses = self._data(flit)
+        if responses:
+            self.turn = None
+        return responses
+
+    def first_in_tie(self):
+        """The side (STREAM_READ or STREAM_WRITE) whose response leaves first
+        when a response to a WRITE and one to a READ, ACC or unknown opcode
+        are ready in the same cycle.
+
+        The sides take turns: the one that did not send the previous response
+        goes first, the read side after a core reset. The model does not
+        order responses in time, so it knows the turn only from a core reset
+        up to the first response.
+        """
+        if self.turn is None:
+            raise ValueError("the turn is known only from a core reset to the first response")
+        return self.turn
 
     def _close_for_head(self):
         responses = []
@@ -492,6 +514,7 @@ class Tile:
         self.frame = None
         self.write = None
         self.dropped = 0
+        self.turn = STREAM_READ
         self.registers.settle()
 
     def fabric_reset(self):

@@ -355,6 +355,20 @@ def test_fabric_and_core_reset():
     assert tile.registers.core[hm.MODE] == 0
 
 
+def test_turn_after_core_reset():
+    tile = filled_tile()
+    assert tile.first_in_tie() == hm.STREAM_READ
+    read(tile, 0, 4)
+    try:
+        tile.first_in_tie()
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("the turn is not known after a response")
+    tile.core_reset()
+    assert tile.first_in_tie() == hm.STREAM_READ
+
+
 def test_shape_limits():
     columns = hm.COLUMNS
     assert Shape(8, 1, 8, columns).legal(columns, 2048)

@@ -95,6 +95,7 @@ module hma_response_checker
 
   function automatic void purge(int count);
     for (int i = 0; i < count && i < total; i++) resolved[i] = 1'b1;
+    for (int s = 0; s < 4; s++) passed[s] = 0;
     in_packet = 1'b0;
     advance();
   endfunction
