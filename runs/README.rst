@@ -105,3 +105,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      -
      -
      - 15 of 15 bench items; mutants pass with 2 and 5 survivors
+   * - mutants-2
+     - 48d057d
+     - tile
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 and 19 of 20 caught

@@ -24,7 +24,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 | top channels | 12 um | 11.958 to 11.976 um | tile-place-3 |
 | static IR drop | 1% slice (0.9% at freeze), 2% tile | not run | |
 | SRAM power at every-cycle access | 3 mW | 3.90 mW from the view (estimate, typical-only view): **missed**, listed | sram-view |
-| mutants | 26 of 30, 14 of 20 control | pass at both levels | bench-2 |
+| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 19 of 20, slice passes | mutants-2, bench-2 |
 
 The SRAM miss comes from the platform view, which charges 1.345 pJ on each clock edge. The design review (B5) covers it.
 
