@@ -15,3 +15,19 @@ proc tool_setup_repair_options {} {
 proc tool_hold_repair_options {} {
   return [list -hold_missed_only]
 }
+
+# Repairs keep to the limits of the libraries and constraints, with no
+# buffers against switching neighbours
+proc tool_repair_limits_only {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Routing layers, as a range such as M6 or M4-M7, that the given nets keep to
+proc tool_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Opens and dangling wires, by metal alone; returns the count
+proc tool_wiring_faults {} {
+  return [check_wiring]
+}
