@@ -11,6 +11,11 @@ if {[info exists ::env(PNR_HOOKS)]} {
   proc tool_tree_options {skew slew} { return {} }
   proc tool_setup_repair_options {} { return {} }
   proc tool_hold_repair_options {} { return {} }
+  proc tool_repair_limits_only {} {}
+  proc tool_net_layers {nets layers} {}
+  proc tool_wiring_faults {} {
+    error "no wiring check without the place-and-route tool's hooks"
+  }
 }
 
 # Liberty at the slow corner. LVT first, so it sets the units and gives flops
