@@ -115,7 +115,7 @@ Budgets
      - The trunk on M7 (vertical), a missing root-to-hub leg and a 150 ps slice tree gave 700 ps of insertion against 650.
      - serious
      - Trunk on M6 then M7, root in the channel, per-leg budget near 450 to 500 ps, fishbone along the mesh port registers.
-     - slice sign-off clocks, run slice-c8-2 (253 ps, 37.6 ps skew); tile tree and the flat script not built yet
+     - slice sign-off clocks, run slice-c8-2 (253 ps, 37.6 ps skew); tile tree, run tile-clock-1 (570.5 ps at SS, flow estimate); the flat script not built yet
    * - B5
      - The workload clocks most SRAMs a fraction of cycles, so a check on average power passes while the view gives 3.77 mW at every-cycle access.
      - serious

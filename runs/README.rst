@@ -116,3 +116,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      -
      -
      - 29 of 30 and 19 of 20 caught
+   * - tile-clock-1
+     - b1ad5a4
+     - tile
+     - detailed route (scratch build)
+     - -36.5 (reset pin only)
+     - -36.5
+     - -1.5
+     - 0
+     - 0
+     -
+     -

@@ -4,7 +4,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ![The placed tile: the hub strip on the west edge and six slices in two columns of three, the west column mirrored (placement density, run tile-place-3)](doc/images/tile_placed.png)
 
-**Status: not signed off.** The design stands at its trial netlist. The RTL, the testbench, the constraints and both levels placed at full size are done, and the slice is also routed, with its views and GDS. The tile's clock tree, routing and GDS, and the full sign-off runs at both levels, are not done yet. Open items stand in `signoff/pending`, and the figures below are from the runs named in `runs/`.
+**Status: not signed off.** The design stands at its trial netlist. The RTL, the testbench, the constraints and both levels placed at full size are done, and the slice is also routed, with its views and GDS. The tile's clock and route stages have run once in a scratch build (run tile-clock-1), with one path 36.5 ps short, but are not yet in the make flow. The tile's GDS and the full sign-off runs at both levels are not done yet. Open items stand in `signoff/pending`, and the figures below are from the runs named in `runs/`.
 
 ## Targets
 
@@ -17,8 +17,8 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 | remote read | 12 cycles | 11 cycles | bench-2 |
 | scratchpad throughput | 1.0 flit per cycle per link | 1.0 received, 1.0 sent | bench-2 |
 | accelerator throughput | 8 MACs per column per cycle | 8.0 | bench-2 |
-| clock insertion delay | 650 ps | slice 253 ps at SS; tile tree not built | slice-c8-2 |
-| clock skew | 120 ps tile, 60 ps slice | slice 37.6 ps; tile tree not built | slice-c8-2 |
+| clock insertion delay | 650 ps | slice 253 ps at SS; tile 570.5 ps at SS (routed in a scratch build, flow estimate) | slice-c8-2, tile-clock-1 |
+| clock skew | 120 ps tile, 60 ps slice | slice 37.6 ps; tile 99.7 ps at SS, 106.5 ps at FF (scratch build) | slice-c8-2, tile-clock-1 |
 | SLVT share | 32% per level | slice 8.1% (routed), tile 10.3% (placed) | slice-c8-2, tile-place-3 |
 | slice utilization | 63% | 62.7% placed | slice-c8-2 |
 | top channels | 12 um | 11.958 to 11.976 um | tile-place-3 |
