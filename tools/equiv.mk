@@ -1,7 +1,8 @@
 # EQUIVALENCE
-# The stage whose netlist is proved; synth is the synthesized netlist.
-EQUIV_STAGE_hma_slice ?= place
-EQUIV_STAGE_hma_tile ?= place
+# The stage whose netlist is proved; synth is the synthesized netlist and
+# final the ECO stage's, which the Makefile builds.
+EQUIV_STAGE_hma_slice ?= final
+EQUIV_STAGE_hma_tile ?= final
 EQUIV_BUDGET ?= 900
 EQUIV_PYTHON ?= python3
 
@@ -33,6 +34,8 @@ EQUIV_SYNTH_$(1) ?= build/$(1)/synth
 ifndef EQUIV_NETLIST_$(1)
 ifeq ($$(EQUIV_STAGE_$(1)),synth)
 EQUIV_NETLIST_$(1) := $$(EQUIV_SYNTH_$(1))/$(1).v
+else ifeq ($$(EQUIV_STAGE_$(1)),final)
+EQUIV_NETLIST_$(1) := build/$(1)/final.v
 else
 EQUIV_NETLIST_$(1) := build/$(1)/$$(EQUIV_STAGE_$(1)).v
 $$(EQUIV_NETLIST_$(1)): build/$(1)/$$(EQUIV_STAGE_$(1)).odb
