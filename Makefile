@@ -1,6 +1,7 @@
 include tools/tools.mk
 
-THREADS ?= 4
+# The placer and router give the same result only at the same thread count.
+THREADS := 8
 export THREADS
 
 LEVELS := hma_slice hma_tile
@@ -37,7 +38,8 @@ build/$(1)/clock.odb: build/$(1)/place.odb flow/$(1)/clock.tcl $$($(1)_SETUP)
 build/$(1)/route.odb: build/$(1)/clock.odb flow/$(1)/route.tcl $$($(1)_SETUP)
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/route.tcl),build/$(1)/route.log)
 
-build/$(1)/eco.odb: build/$(1)/route.odb flow/$(1)/eco.tcl $$($(1)_SETUP)
+# The ECO stage on the routed database writes the final layout.
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/$(1)/eco.tcl flow/lib/eco.tcl $$($(1)_SETUP)
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/eco.tcl),build/$(1)/eco.log)
 
 $(1): build/$(1)/place.odb
@@ -45,12 +47,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # SLICE HAND-OFF
-# The route stage writes final.odb and final.def beside route.odb.
-build/hma_slice/final.odb build/hma_slice/final.def: build/hma_slice/route.odb
-	@test -f $@ || { echo "$@ is missing: run the route stage of hma_slice again"; exit 1; }
-
 # One session a corner; the slow one also writes the abstract.
-SLICE_VIEW_INPUTS := build/hma_slice/final.odb flow/hma_slice/views.tcl $(hma_slice_SETUP)
+SLICE_VIEW_INPUTS := build/hma_slice/final.odb build/hma_slice/final.spef flow/hma_slice/views.tcl $(hma_slice_SETUP)
 build/hma_slice/views/hma_slice_slow.lib build/hma_slice/views/hma_slice.lef &: $(SLICE_VIEW_INPUTS)
 	@mkdir -p build/hma_slice/views
 	$(call run_logged,CORNER=slow $(call place_and_route,flow/hma_slice/views.tcl),build/hma_slice/views/slow.log)
@@ -68,6 +66,13 @@ build/hma_slice/final.gds: build/hma_slice/final.def flow/lib/merge_gds.py
 	  $(foreach vt,L SL R,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --lef $(KIT)/lef/fakeram_256x64.lef --black-box fakeram_256x64,build/hma_slice/gds.log)
 
+build/hma_tile/final.gds: build/hma_tile/final.def build/hma_slice/final.gds flow/lib/merge_gds.py
+	$(call run_logged,$(PYTHON_EXE) flow/lib/merge_gds.py $< $@ --top hma_tile --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L SL R,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(KIT)/lef/fakeram_256x64.lef --lef build/hma_slice/views/hma_slice.lef \
+	  --block build/hma_slice/final.gds --black-box fakeram_256x64,build/hma_tile/gds.log)
+
 # Pictures come from OpenROAD's viewer; the congestion picture is of the
 # placed slice with its tree.
 draw = QT_QPA_PLATFORM=offscreen PICTURE=$(1) openroad -threads $(THREADS) -gui $(2)
@@ -76,17 +81,19 @@ build/hma_slice/congestion.png: build/hma_slice/clock.odb flow/hma_slice/picture
 build/hma_slice/layout.png: build/hma_slice/final.def flow/hma_slice/picture.tcl
 	$(call run_logged,$(call draw,layout,flow/hma_slice/picture.tcl),build/hma_slice/picture_layout.log)
 
-.PHONY: hma_slice-views hma_slice-gds hma_slice-pictures
+.PHONY: hma_slice-views hma_slice-gds hma_slice-pictures hma_tile-gds gds
 hma_slice-views: build/hma_slice/views/hma_slice.lef $(foreach corner,slow typical fast,build/hma_slice/views/hma_slice_$(corner).lib)
 hma_slice-gds: build/hma_slice/final.gds
 hma_slice-pictures: build/hma_slice/congestion.png build/hma_slice/layout.png
+hma_tile-gds: build/hma_tile/final.gds
+gds: hma_slice-gds hma_tile-gds
 
 synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 floorplan: $(LEVELS:%=build/%/floorplan.odb)
 place: $(LEVELS:%=build/%/place.odb)
 clock: $(LEVELS:%=build/%/clock.odb)
 route: $(LEVELS:%=build/%/route.odb)
-eco: $(LEVELS:%=build/%/eco.odb)
+eco: $(LEVELS:%=build/%/final.odb)
 
 versions:
 	@for tool in $(TOOL_VERSIONS); do $$tool --version; done

@@ -63,9 +63,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 # one core cycle so that a pulse of the minimum width reaches its flop within
 # it; a hold check means nothing here.
 # The input delays only give the timer a start for these pins; the bounds
-# below replace the setup check that they would set.
-set_input_delay {*}$core 0 [get_ports rst_core_n]
-set_input_delay {*}$fabric 0 [get_ports rst_fabric_n]
+# below replace the setup check that they would set. They count from the
+# clock's source, not from a register's arrival, since the bounds leave
+# clock latency out.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 set_max_delay -ignore_clock_latency 700 -from [get_ports rst_core_n]
 # No hold check on an asynchronous reset pin (bounded above).
 set_false_path -hold -from [get_ports rst_core_n]

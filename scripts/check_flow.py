@@ -8,8 +8,11 @@ from pathlib import Path
 
 from check_floorplan import LEVELS, ROOT, Tally, component_box, load, overlaps
 
-STAGES = ("place", "clock", "route", "eco")
-ROUTED_STAGES = ("route", "eco")
+STAGES = ("place", "clock", "route", "final")
+ROUTED_STAGES = ("route", "final")
+
+# The ECO stage writes the final layout.
+LOG_NAMES = {"final": "eco"}
 
 # The flow reads the slow corner's libraries alone.
 FLOW_CORNER = "SS"
@@ -170,6 +173,13 @@ def check_routed(design):
 
 
 def check_drc(report, log):
+    # An ECO that found nothing to repair leaves the route stage's wires.
+    if report.stem == "final":
+        if any("eco: nothing to repair" in line for line in log):
+            report = report.with_name("route.drc")
+            log = read_log(report.parent.parent / "route.log")
+        else:
+            report = report.with_name("eco.drc")
     if not report.exists():
         return False, f"{report} is missing (detailed_route writes no -output_drc report)"
     violations = sum(1 for line in report.read_text().splitlines() if line.strip().startswith("violation type:"))
@@ -232,7 +242,7 @@ def main():
     tally = Tally()
 
     try:
-        log = read_log(build / f"{stage}.log")
+        log = read_log(build / f"{LOG_NAMES.get(stage, stage)}.log")
     except Exception as error:
         tally.run("run", lambda: (False, str(error)))
         return tally.close()

@@ -2,8 +2,6 @@
 # Runs every CI step, prints one line per step and a closing count.
 set -u
 
-THREADS="${THREADS:-4}"
-export THREADS
 mkdir -p build/ci
 passed=0
 failed=0
@@ -42,16 +40,19 @@ signoff_step() {
 ) &
 function_job=$!
 
-# FLOW, at full size at both levels
-step flow make THREADS="$THREADS" place hma_slice-views
+# FLOW, at full size at both levels, through detailed routing, the ECO stage
+# and the GDS
+step flow make gds
 step slice_floorplan python3 scripts/check_floorplan.py hma_slice build/hma_slice/place.def
 step tile_floorplan python3 scripts/check_floorplan.py hma_tile build/hma_tile/place.def
-step slice_flow_reports python3 scripts/check_flow.py hma_slice place
-step slice_route_reports python3 scripts/check_flow.py hma_slice route
-step tile_flow_reports python3 scripts/check_flow.py hma_tile place
+for level in hma_slice hma_tile; do
+  for stage in place route final; do
+    step "${level}_${stage}_reports" python3 scripts/check_flow.py "$level" "$stage"
+  done
+done
 step slice_early signoff_step build/signoff/ci-hma_slice.early signoff/hma_slice.toml --early build/hma_slice/place.def
 step tile_early signoff_step build/signoff/ci-hma_tile.early signoff/hma_tile.toml --early build/hma_tile/place.def
-step equivalence make THREADS="$THREADS" EQUIV_STAGE_hma_slice=route equiv
+step equivalence make equiv
 
 wait "$function_job"
 read -r function_passed function_failed function_failures < build/ci/function.result || true

@@ -46,12 +46,12 @@ read_sdc $sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # REPAIR
-# 5 ps of hold margin: hold inside the slice reads a few ps worse in flat
+# 12 ps of hold margin: hold inside the slice reads a few ps worse in flat
 # timing across the tile than in the slice alone.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 detailed_placement
 check_placement
 

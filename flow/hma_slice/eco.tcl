@@ -1,5 +1,16 @@
 source flow/hma_slice/setup.tcl
+source flow/lib/eco.tcl
 
-load_stage route
+# Hold is repaired to a margin of 12 ps where it reads under 6 ps after
+# extraction, since hold inside the slice reads a few ps worse in flat timing
+# across the tile.
+set corners {slow fast}
+run_eco $corners 12 6 {scan_en test_mode}
+save_stage final
 
-error "the eco stage of $level is not written yet"
+# TIMING ON EXTRACTED WIRES
+extracted_timing final $corners
+report_corners final $corners
+report_stage final
+report_utilization final
+report_clock_arrivals final

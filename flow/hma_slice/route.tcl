@@ -30,7 +30,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 {*}[tool_setup_repair_options]
-repair_timing -hold -hold_margin 5 {*}[tool_hold_repair_options] -max_buffer_percent 40
+repair_timing -hold -hold_margin 12 {*}[tool_hold_repair_options] -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion] > 0} {
@@ -66,7 +66,6 @@ check_placement
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage route
-save_stage final
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules

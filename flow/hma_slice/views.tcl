@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $sdc
 set_kit_rules
-read_spef [stage_file route spef]
+read_spef [stage_file final spef]
 
 # VIEWS
 write_timing_model -library_name hma_slice_$corner -cell_name hma_slice $views/hma_slice_$corner.lib

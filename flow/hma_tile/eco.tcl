@@ -1,5 +1,16 @@
 source flow/hma_tile/setup.tcl
+source flow/hma_tile/clock_tree.tcl
+source flow/lib/eco.tcl
 
-load_stage route
+# Hold is repaired to a margin of 10 ps where it misses after extraction.
+set corners {slow fast}
+run_eco $corners 10 0 scan_en
+save_stage final
 
-error "the eco stage of $level is not written yet"
+# TIMING ON EXTRACTED WIRES
+extracted_timing final $corners
+report_corners final $corners
+report_stage final
+report_utilization final
+report_clock_arrivals final
+report_tile_clock final $corners

@@ -1,15 +1,16 @@
-# Pictures of the placed tile, drawn by OpenROAD's viewer from the DEF,
-# because the place and route tool draws none: the layout, or the placement
-# density with the router's overflowed gcells marked.
-#   PICTURE=layout|congestion QT_QPA_PLATFORM=offscreen openroad -gui flow/hma_tile/picture.tcl
+# Pictures of the tile, drawn by OpenROAD's viewer from the DEF, because the
+# place and route tool draws none: the placement density, the router's
+# overflowed gcells over it, or the routed layout.
+#   PICTURE=layout|congestion|routed QT_QPA_PLATFORM=offscreen openroad -gui flow/hma_tile/picture.tcl
 source flow/hma_tile/setup.tcl
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "congestion"}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
 
 # The viewer stays open on an error, so a missing input ends the run here.
 set report $build/reports/congestion.rpt
-if {($picture eq "congestion" && ![file exists $report]) || ![file exists $build/place.def]} {
-  puts stderr "picture: $report or $build/place.def is missing"
+set def [expr {$picture eq "routed" ? "$build/final.def" : "$build/place.def"}]
+if {($picture eq "congestion" && ![file exists $report]) || ![file exists $def]} {
+  puts stderr "picture: $report or $def is missing"
   exit 1
 }
 
@@ -20,7 +21,7 @@ foreach vt {L SL R} {
 foreach lef $block_lefs {
   read_lef $lef
 }
-read_def $build/place.def
+read_def $def
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
@@ -28,7 +29,9 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 # Standard cells are far below a pixel at this width, so the layout picture
 # shows where they stand by their density.
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {$picture ne "routed"} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 if {$picture eq "congestion"} {
   set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $report]

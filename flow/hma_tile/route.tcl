@@ -58,7 +58,7 @@ estimate_parasitics -global_routing
 
 repair_design
 repair_timing -setup -setup_margin 5 {*}[tool_setup_repair_options]
-repair_timing -hold -hold_margin 5 {*}[tool_hold_repair_options] -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 {*}[tool_hold_repair_options] -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion] > 0} {
@@ -95,7 +95,6 @@ puts "route: [tool_wiring_faults] wiring faults"
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage route
-save_stage final
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules

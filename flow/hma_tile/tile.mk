@@ -20,6 +20,14 @@ $(TILE_BUILD)/congestion.png: $(TILE_BUILD)/reports/congestion.summary flow/hma_
 
 tile-congestion: $(TILE_BUILD)/congestion.png
 
+# ROUTED LAYOUT
+$(TILE_BUILD)/routed.png: $(TILE_BUILD)/final.def flow/hma_tile/picture.tcl
+	$(call run_logged,PICTURE=routed QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui flow/hma_tile/picture.tcl,$(TILE_BUILD)/picture_routed.log)
+	@test -s $@
+
+.PHONY: tile-routed-picture
+tile-routed-picture: $(TILE_BUILD)/routed.png
+
 # BUMP SOURCES
 $(TILE_BUILD)/bumps.toml: $(TILE_BUILD)/floorplan.odb scripts/tile_bumps.py
 	python3 scripts/tile_bumps.py $(TILE_BUILD)/floorplan.def --toml $@

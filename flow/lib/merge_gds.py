@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--tech", required=True, type=Path, help="KLayout technology file with the layer map")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="technology LEF first, then the cells")
     parser.add_argument("--cells", type=Path, action="append", default=[], help="GDS of the cells")
+    parser.add_argument("--block", type=Path, action="append", default=[], help="GDS of a hardened block, with its own vias")
     parser.add_argument("--black-box", default="", help="cells that have no layout and stay empty (regular expression)")
     arguments = parser.parse_args()
 
@@ -40,6 +41,23 @@ def main():
     # CELL LAYOUTS
     for gds in arguments.cells:
         layout.read(str(gds))
+
+    # A block's GDS brings its own vias, whose names can equal the top's with
+    # other shapes, so they are renamed. Its row cells and macros replace the
+    # same cells read above, and it replaces the block's empty cell.
+    overwrite = db.LoadLayoutOptions()
+    overwrite.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    for gds in arguments.block:
+        block = db.Layout()
+        block.read(str(gds))
+        block_top = block.top_cell().name
+        for cell in block.each_cell():
+            if cell.name.startswith("VIA_"):
+                cell.name = f"{block_top}_{cell.name}"
+        renamed = arguments.gds_file.with_name(f"{block_top}.renamed.gds")
+        block.write(str(renamed))
+        layout.read(str(renamed), overwrite)
+        renamed.unlink()
 
     # Only the cells that the design uses are kept.
     merged = db.Layout()
