@@ -11,6 +11,11 @@ gds = "build/hma_slice/final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# DROP ANALYSIS
+# Each SRAM is charged its every-cycle power on top of the workload's.
+[power]
+macro_mw.fakeram_256x64 = 3.9
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hma_slice.func.sdc"]

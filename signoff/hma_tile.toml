@@ -1,4 +1,4 @@
-include = "signoff/hma_tile.limits.toml"
+include = ["signoff/hma_tile.limits.toml", "signoff/hma_tile.bumps.toml"]
 design = "designs/hma_tile.json"
 patience = 4
 
@@ -16,6 +16,11 @@ name = "hma_slice"
 lef = "build/hma_slice/views/hma_slice.lef"
 gds = "build/hma_slice/final.gds"
 lib = { slow = "build/hma_slice/views/hma_slice_slow.lib", typical = "build/hma_slice/views/hma_slice_typical.lib", fast = "build/hma_slice/views/hma_slice_fast.lib" }
+
+# DROP ANALYSIS
+# Each SRAM is charged its every-cycle power on top of the workload's.
+[power]
+macro_mw.fakeram_256x64 = 3.9
 
 [[mode]]
 name = "func"
