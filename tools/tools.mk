@@ -13,6 +13,11 @@ place_and_route = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -exit $(1)
 SIM := poppy
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call simulate_netlist,FILE_LIST,TOP,SEED)
+# Untimed: the specify blocks of the cell models are left out.
+SIM_THREADS ?= 4
+simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 # EQUIVALENCE
 # $(call prove_equal,JOB)
 EQUIV := eqcheck
