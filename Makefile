@@ -18,28 +18,46 @@ all: place
 # A failed step prints the end of its log.
 run_logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# CONTENT STAMPS
+# A step is redone when the content of its inputs changes, not their dates.
+# Each step depends on a stamp that lists its inputs' checksums, and the
+# stamp is rewritten only when they differ.
+STAMPS := build/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 define level_rules
 $(1)_SDC := constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc
 $(1)_SETUP := flow/$(1)/setup.tcl $$(FLOW_LIB) $$($(1)_SDC)
 
-build/$(1)/synth/$(1).v: $$(RTL) tools/synth.tcl tools/tools.mk $$($(1)_SDC)
+$(STAMPS)/$(1)-synth.sha: $$(RTL) tools/synth.tcl $$($(1)_SDC)
+build/$(1)/synth/$(1).v: $(STAMPS)/$(1)-synth.sha
 	@mkdir -p build/$(1)/synth
 	$$(call run_logged,$$(call synthesize,$(1),build/$(1)/synth,constraints/$(1).func.sdc,rtl/$(1).sv,$$(BLACK_BOXES_$(1))),build/$(1)/synth.log)
 
-build/$(1)/floorplan.odb: build/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$($(1)_SETUP)
+$(STAMPS)/$(1)-floorplan.sha: build/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$($(1)_SETUP)
+build/$(1)/floorplan.odb: $(STAMPS)/$(1)-floorplan.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/floorplan.tcl),build/$(1)/floorplan.log)
 
-build/$(1)/place.odb: build/$(1)/floorplan.odb flow/$(1)/place.tcl $$($(1)_SETUP)
+$(STAMPS)/$(1)-place.sha: build/$(1)/floorplan.odb flow/$(1)/place.tcl $$($(1)_SETUP)
+build/$(1)/place.odb: $(STAMPS)/$(1)-place.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/place.tcl),build/$(1)/place.log)
 
-build/$(1)/clock.odb: build/$(1)/place.odb flow/$(1)/clock.tcl $$($(1)_SETUP)
+$(STAMPS)/$(1)-clock.sha: build/$(1)/place.odb flow/$(1)/clock.tcl $$($(1)_SETUP)
+build/$(1)/clock.odb: $(STAMPS)/$(1)-clock.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/clock.tcl),build/$(1)/clock.log)
 
-build/$(1)/route.odb: build/$(1)/clock.odb flow/$(1)/route.tcl $$($(1)_SETUP)
+$(STAMPS)/$(1)-route.sha: build/$(1)/clock.odb flow/$(1)/route.tcl $$($(1)_SETUP)
+build/$(1)/route.odb: $(STAMPS)/$(1)-route.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/route.tcl),build/$(1)/route.log)
 
 # The ECO stage on the routed database writes the final layout.
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/$(1)/eco.tcl flow/lib/eco.tcl $$($(1)_SETUP)
+$(STAMPS)/$(1)-eco.sha: build/$(1)/route.odb flow/$(1)/eco.tcl flow/lib/eco.tcl $$($(1)_SETUP)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: $(STAMPS)/$(1)-eco.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/eco.tcl),build/$(1)/eco.log)
 
 $(1): build/$(1)/place.odb
@@ -48,7 +66,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # SLICE HAND-OFF
 # One session a corner; the slow one also writes the abstract.
-SLICE_VIEW_INPUTS := build/hma_slice/final.odb build/hma_slice/final.spef flow/hma_slice/views.tcl $(hma_slice_SETUP)
+$(STAMPS)/hma_slice-views.sha: build/hma_slice/final.odb build/hma_slice/final.spef flow/hma_slice/views.tcl $(hma_slice_SETUP)
+SLICE_VIEW_INPUTS := $(STAMPS)/hma_slice-views.sha
 build/hma_slice/views/hma_slice_slow.lib build/hma_slice/views/hma_slice.lef &: $(SLICE_VIEW_INPUTS)
 	@mkdir -p build/hma_slice/views
 	$(call run_logged,CORNER=slow $(call place_and_route,flow/hma_slice/views.tcl),build/hma_slice/views/slow.log)
@@ -60,14 +79,16 @@ build/hma_slice/views/hma_slice_typical.lib build/hma_slice/views/hma_slice_fast
 # The platform has no layout of the SRAM, which stays a black box.
 KIT := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-build/hma_slice/final.gds: build/hma_slice/final.def flow/lib/merge_gds.py
-	$(call run_logged,$(PYTHON_EXE) flow/lib/merge_gds.py $< $@ --top hma_slice --tech $(KIT)/KLayout/asap7.lyt \
+$(STAMPS)/hma_slice-gds.sha: build/hma_slice/final.def flow/lib/merge_gds.py
+build/hma_slice/final.gds: $(STAMPS)/hma_slice-gds.sha
+	$(call run_logged,$(PYTHON_EXE) flow/lib/merge_gds.py build/hma_slice/final.def $@ --top hma_slice --tech $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L SL R,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --lef $(KIT)/lef/fakeram_256x64.lef --black-box fakeram_256x64,build/hma_slice/gds.log)
 
-build/hma_tile/final.gds: build/hma_tile/final.def build/hma_slice/final.gds flow/lib/merge_gds.py
-	$(call run_logged,$(PYTHON_EXE) flow/lib/merge_gds.py $< $@ --top hma_tile --tech $(KIT)/KLayout/asap7.lyt \
+$(STAMPS)/hma_tile-gds.sha: build/hma_tile/final.def build/hma_slice/final.gds flow/lib/merge_gds.py
+build/hma_tile/final.gds: $(STAMPS)/hma_tile-gds.sha
+	$(call run_logged,$(PYTHON_EXE) flow/lib/merge_gds.py build/hma_tile/final.def $@ --top hma_tile --tech $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L SL R,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --lef $(KIT)/lef/fakeram_256x64.lef --lef build/hma_slice/views/hma_slice.lef \
@@ -104,6 +125,7 @@ clean:
 include tools/equiv.mk
 include murphi/model.mk
 include flow/hma_tile/tile.mk
+include checks/sim.mk
 
 # The test command: function checks, the flow at full size, the project's
 # checks on it and the equivalence proof.

@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from fnmatch import fnmatchcase
 from pathlib import Path
 
@@ -63,7 +64,17 @@ def check_run(log, def_path):
     return True, f"{len(log)} lines of log without an error, {def_path.name} written"
 
 
-def check_constrained(report):
+def unread_inputs(level):
+    """Input ports that the level's sign-off configuration allows unread."""
+    path = ROOT / "signoff" / f"{level}.toml"
+    allowed = []
+    for entry in tomllib.loads(path.read_text()).get("allow", []):
+        if entry.get("what") == "unread_input":
+            allowed += entry.get("names", [])
+    return allowed
+
+
+def check_constrained(report, level):
     if not report.exists():
         return False, f"{report} is missing (check_setup -verbose is not written by the stage)"
     findings = [line.strip() for line in report.read_text().splitlines() if line.strip()]
@@ -71,6 +82,18 @@ def check_constrained(report):
     # that it can't tell which of them switch together. This constrains
     # nothing and is left out, by its message number alone.
     findings = [line for line in findings if not line.startswith("[WARNING STA-3792]")]
+    # An unread input is an endpoint with no check. It passes when the
+    # configuration allows it unread, with its reason.
+    allowed = unread_inputs(level)
+    unconstrained = [line for line in findings if re.fullmatch(r"Warning: There are \d+ unconstrained endpoints\.", line)]
+    if unconstrained:
+        start = findings.index(unconstrained[0]) + 1
+        count = int(re.search(r"\d+", unconstrained[0]).group())
+        names = findings[start:start + count]
+        if len(names) == count and all(
+                any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*") + r"(\[\d+\])?", name) for pattern in allowed)
+                for name in names):
+            findings = findings[:start - 1] + findings[start + count:]
     headlines = [line for line in findings if not line.startswith(("Warning:", "Error:"))]
     warnings = [line for line in findings if line.startswith(("Warning:", "Error:"))]
     if warnings:
@@ -247,7 +270,7 @@ def main():
         tally.run("run", lambda: (False, str(error)))
         return tally.close()
     tally.run("run", check_run, log, def_path)
-    tally.run("constrained", check_constrained, reports / f"{stage}.check_setup")
+    tally.run("constrained", check_constrained, reports / f"{stage}.check_setup", level)
     tally.run("sdc", check_sdc, log, level)
 
     try:

@@ -7,7 +7,7 @@ SLICE_VIEWS := build/hma_slice/views
 
 .PHONY: tile-congestion tile-bumps
 
-$(TILE_BUILD)/floorplan.odb: $(SLICE_VIEWS)/hma_slice_slow.lib $(SLICE_VIEWS)/hma_slice.lef flow/hma_tile/pins.tcl
+$(STAMPS)/hma_tile-floorplan.sha: $(SLICE_VIEWS)/hma_slice_slow.lib $(SLICE_VIEWS)/hma_slice.lef flow/hma_tile/pins.tcl
 
 # CONGESTION
 $(TILE_BUILD)/reports/congestion.summary: $(TILE_BUILD)/place.odb flow/hma_tile/congestion.tcl
