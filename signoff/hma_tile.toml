@@ -17,6 +17,22 @@ lef = "build/hma_slice/views/hma_slice.lef"
 gds = "build/hma_slice/final.gds"
 lib = { slow = "build/hma_slice/views/hma_slice_slow.lib", typical = "build/hma_slice/views/hma_slice_typical.lib", fast = "build/hma_slice/views/hma_slice_fast.lib" }
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "registers are word-aligned words, a transfer is told by htrans[1] alone, and burst and protection carry nothing for this slave"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register field reaches above bit 24, and bits outside the fields are not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_rx_flit[256]", "mesh_rx_flit[257]", "mesh_rx_flit[258]", "mesh_rx_flit[259]", "mesh_rx_flit[260]", "mesh_rx_flit[261]", "mesh_rx_flit[262]", "mesh_rx_flit[263]", "mesh_rx_flit[264]", "mesh_rx_flit[265]", "mesh_rx_flit[266]", "mesh_rx_flit[267]", "mesh_rx_flit[268]", "mesh_rx_flit[285]"]
+reason = "the header's reserved bits and the class bit of a received flit are ignored on receive"
+
 # DROP ANALYSIS
 # Each SRAM is charged its every-cycle power on top of the workload's.
 [power]
