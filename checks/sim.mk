@@ -1,0 +1,88 @@
+# GATE-LEVEL SIMULATION
+SIMCHECK := build/simcheck
+SIMCHECK_PYTHON ?= python3
+SIMCHECK_TIMEOUT ?= 900
+SIMCHECK_NETLIST_hma_slice ?= build/hma_slice/final.v
+SIMCHECK_NETLIST_hma_tile ?= build/hma_tile/final.v
+
+SIMCHECK_SCRIPTS := scripts/gate_netlist.py scripts/scan_flush.py scripts/four_state.py
+SCAN_BENCH := tb/scan/scan_flush_checker.sv tb/scan/slice_flush_tb.sv tb/scan/tile_flush_tb.sv tb/models/fakeram_256x64.sv
+RESET_BENCH := tb/scan/reset_x_tb.sv tb/models/fakeram_256x64.sv
+
+# The simulator's exit code is kept for the verdict, which also fails a
+# time-out (124).
+# $(call run_bench,FOLDER,TOP)
+run_bench = timeout $(SIMCHECK_TIMEOUT) $(call simulate_netlist,$(1)/files.f,$(2),1) > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.exit
+
+# SCAN SHIFT
+# The damaged runs break one link in a copy of the level's own netlist:
+# CHAIN:FLOP:tie puts that flop's scan input on 0, CHAIN:FLOP:skip takes the
+# flop out by joining the next scan input to its own.
+SCAN_DAMAGE_hma_slice ?= 3:900:tie
+SCAN_DAMAGE_hma_tile ?= 8:100:skip
+SCAN_NETLISTS_hma_slice := $(SIMCHECK_NETLIST_hma_slice)
+SCAN_NETLISTS_hma_tile := $(SIMCHECK_NETLIST_hma_tile) $(SIMCHECK_NETLIST_hma_slice)
+SCAN_ARGUMENTS_hma_slice := --slice-netlist $(SIMCHECK_NETLIST_hma_slice)
+SCAN_ARGUMENTS_hma_tile := --netlist $(SIMCHECK_NETLIST_hma_tile) --slice-netlist $(SIMCHECK_NETLIST_hma_slice)
+
+define scan_flush_rules
+.PHONY: scan-flush-$(1) scan-flush-$(1)-fault
+scan-flush-$(1): $$(SCAN_NETLISTS_$(1)) $$(SIMCHECK_SCRIPTS) $$(SCAN_BENCH)
+	$$(SIMCHECK_PYTHON) scripts/scan_flush.py prepare --level $(1) $$(SCAN_ARGUMENTS_$(1)) --out $$(SIMCHECK)/scan-$(1)
+	@$$(call run_bench,$$(SIMCHECK)/scan-$(1),$(2))
+	@$$(SIMCHECK_PYTHON) scripts/scan_flush.py verdict --out $$(SIMCHECK)/scan-$(1)
+
+scan-flush-$(1)-fault: $$(SCAN_NETLISTS_$(1)) $$(SIMCHECK_SCRIPTS) $$(SCAN_BENCH)
+	$$(SIMCHECK_PYTHON) scripts/scan_flush.py prepare --level $(1) $$(SCAN_ARGUMENTS_$(1)) \
+	  --damage $$(SCAN_DAMAGE_$(1)) --out $$(SIMCHECK)/scan-$(1)-fault
+	@$$(call run_bench,$$(SIMCHECK)/scan-$(1)-fault,$(2))
+	@$$(SIMCHECK_PYTHON) scripts/scan_flush.py verdict --expect-fail --out $$(SIMCHECK)/scan-$(1)-fault
+endef
+$(eval $(call scan_flush_rules,hma_slice,slice_flush_tb))
+$(eval $(call scan_flush_rules,hma_tile,tile_flush_tb))
+
+# A copy of the tile whose mesh_tx_valid no longer sees test_mode must fail
+# the watch on the mesh outputs.
+.PHONY: scan-flush-hma_tile-ungated
+scan-flush-hma_tile-fault: scan-flush-hma_tile-ungated
+scan-flush-hma_tile-ungated: $(SCAN_NETLISTS_hma_tile) $(SIMCHECK_SCRIPTS) $(SCAN_BENCH)
+	$(SIMCHECK_PYTHON) scripts/scan_flush.py prepare --level hma_tile $(SCAN_ARGUMENTS_hma_tile) \
+	  --ungate mesh_tx_valid --out $(SIMCHECK)/scan-hma_tile-ungated
+	@$(call run_bench,$(SIMCHECK)/scan-hma_tile-ungated,tile_flush_tb)
+	@$(SIMCHECK_PYTHON) scripts/scan_flush.py verdict --expect-fail --out $(SIMCHECK)/scan-hma_tile-ungated
+
+.PHONY: scan-flush scan-flush-fault
+scan-flush: scan-flush-hma_slice scan-flush-hma_tile
+scan-flush-fault: scan-flush-hma_slice-fault scan-flush-hma_tile-fault
+
+# FOUR-STATE RESET
+# The tile netlist with its slices, and the RTL. The damaged runs are a copy
+# of the netlist whose irq flop never loads its reset value, and a run
+# without any reset.
+RESET_NETLISTS := $(SIMCHECK_NETLIST_hma_tile) $(SIMCHECK_NETLIST_hma_slice)
+RESET_ARGUMENTS := --mode netlist --netlist $(SIMCHECK_NETLIST_hma_tile) --slice-netlist $(SIMCHECK_NETLIST_hma_slice)
+RESET_CUT_OUTPUT ?= irq
+
+.PHONY: four-state four-state-rtl four-state-fault
+four-state: $(RESET_NETLISTS) $(SIMCHECK_SCRIPTS) $(RESET_BENCH)
+	$(SIMCHECK_PYTHON) scripts/four_state.py prepare $(RESET_ARGUMENTS) --out $(SIMCHECK)/four-state
+	@$(call run_bench,$(SIMCHECK)/four-state,reset_x_tb)
+	@$(SIMCHECK_PYTHON) scripts/four_state.py verdict --out $(SIMCHECK)/four-state
+
+four-state-rtl: $(RTL) designs/hma_tile.json $(SIMCHECK_SCRIPTS) $(RESET_BENCH)
+	$(SIMCHECK_PYTHON) scripts/four_state.py prepare --mode rtl --out $(SIMCHECK)/four-state-rtl
+	@$(call run_bench,$(SIMCHECK)/four-state-rtl,reset_x_tb)
+	@$(SIMCHECK_PYTHON) scripts/four_state.py verdict --out $(SIMCHECK)/four-state-rtl
+
+four-state-fault: $(RESET_NETLISTS) $(SIMCHECK_SCRIPTS) $(RESET_BENCH)
+	$(SIMCHECK_PYTHON) scripts/four_state.py prepare $(RESET_ARGUMENTS) --cut-reset $(RESET_CUT_OUTPUT) \
+	  --out $(SIMCHECK)/four-state-cut
+	@$(call run_bench,$(SIMCHECK)/four-state-cut,reset_x_tb)
+	@$(SIMCHECK_PYTHON) scripts/four_state.py verdict --expect-fail --out $(SIMCHECK)/four-state-cut
+	$(SIMCHECK_PYTHON) scripts/four_state.py prepare $(RESET_ARGUMENTS) --reset-cycles 0 --out $(SIMCHECK)/four-state-no-reset
+	@$(call run_bench,$(SIMCHECK)/four-state-no-reset,reset_x_tb)
+	@$(SIMCHECK_PYTHON) scripts/four_state.py verdict --expect-fail --out $(SIMCHECK)/four-state-no-reset
+
+.PHONY: simcheck simcheck-fault
+simcheck: scan-flush four-state four-state-rtl
+simcheck-fault: scan-flush-fault four-state-fault
