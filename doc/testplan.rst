@@ -9,7 +9,7 @@ Testbench
 The testbench has four parts, one module each:
 
 - ``hma_mesh_model``, the router. It sends request flits only on credits from the tile, takes response flits into an 8-deep input buffer and returns a credit for each flit that leaves that buffer. Its drain can run every cycle, stop, or run at random, which is how transmit credits are withheld. It resets with ``rst_core_n`` through its own two-stage synchronizer and returns its 8 credits 8 cycles after its reset ends.
-- ``hma_ahb_master``, the register bridge. It owns ``rst_fabric_n``, feeds ``ahb_hreadyout`` back as ``ahb_hready``, and holds an address phase while ``ahb_hready`` is low. Transfers may overlap (address phase of the next in the data phase of the last).
+- ``hma_ahb_master``, the register bridge. It owns ``rst_fabric_n``, feeds ``ahb_hreadyout`` back as ``ahb_hready``, and holds an address phase while ``ahb_hready`` is low. Transfers may overlap (address phase of the next in the data phase of the last). A deselected transfer can be given wait states, as if another slave answered it, and ``ahb_hready`` is then low for those cycles while ``ahb_hreadyout`` stays high. The tile's own integration never does this, because its bridge returns ``ahb_hreadyout`` unchanged, but it is how an AHB-Lite slave is checked to take an address phase only while ``ahb_hready`` is high.
 - ``hma_response_checker``, which compares every response flit with the model.
 - ``hma_tb``, which reads the run's script from ``tests/cases/<run>/`` and steps through it.
 
@@ -56,10 +56,10 @@ Runs
      - A fabric reset in the middle of mesh traffic, which must carry on untouched, then a register write in the first fabric cycle after release, read back. The registers read their reset values, the reset set is pushed (an ACC gets ERROR mode), and a new configuration runs. A fabric reset during an ACC run, which completes on its snapshot. IRQ_STATUS cleared by a fabric reset and not set again by it.
      - L3
    * - ``+test=acc``
-     - ACC behind WRITEs of its operands and ahead of READs of its results, back to back. The interrupt and its RW1C status. An ACC held behind READs (credits withheld) while SHAPE is written twice without COMMIT (it runs the old set), and while a COMMIT settles (it runs the new set). A COMMIT during a run (the run keeps its snapshot). A COMMIT right behind a COMMIT. An ACC sent before its COMMIT settles (either set, whole). ACC with mode off, every kind of illegal shape, and legal shapes at each region limit, at width 64, at 8 input channels and at ``COLUMNS`` output channels. Shapes that use every weight tap of every column, and one (width 64, one input channel, results in the bank of the activations) that keeps the output packer at its highest rate against the feed's reads. Shapes one block wide with heights 2 to 9, whose runs end with the last operand address on each SRAM of the slice in turn and results still to be written there, so a feed read left on after the last tap stops the run. Results are read back from all six slices.
+     - ACC behind WRITEs of its operands and ahead of READs of its results, back to back. The interrupt and its RW1C status. An ACC held behind READs (credits withheld) while SHAPE is written twice without COMMIT (it runs the old set), and while a COMMIT settles (it runs the new set). A COMMIT during a run (the run keeps its snapshot). A COMMIT right behind a COMMIT. An ACC sent before its COMMIT settles (either set, whole). ACC with mode off, every kind of illegal shape, and legal shapes at each region limit, at width 64, at 8 input channels and at ``COLUMNS`` output channels. Shapes that use every weight tap of every column, and one (width 64, one input channel, results in the bank of the activations) that keeps the output packer at its highest rate against the feed's reads. Shapes one block wide with heights 2 to 9, whose runs end with the last operand address on each SRAM of the slice in turn and results still to be written there, so a feed read left on after the last tap stops the run. An ACC behind a 21-flit READ_DATA that fills the router's buffer and the transmit queue while credits are withheld, once with a legal shape and once with mode off, so that its ACC_DONE or ERROR waits for transmit room, with a READ behind it that must still leave after it. The shape with 8 input channels once more with every operand bit inverted, so that each bit of every weight of every column is seen at both values. Results are read back from all six slices.
      - L3, commit rules
    * - ``+test=registers``
-     - Reset values of every register, read and write of every RW field (all ones, patterns, walking ones), read-only registers, COMMIT reading 0, unmapped offsets (including aliases of mapped ones), narrow, idle and deselected transfers, a SEQ transfer, overlapped transfers, STATUS.update_pending right after COMMIT, DROPPED, IRQ_STATUS and ``irq`` against IRQ_ENABLE, STATUS.acc_busy during a run, ID.
+     - Reset values of every register, read and write of every RW field (all ones, patterns, walking ones), read-only registers, COMMIT reading 0, unmapped offsets (including aliases of mapped ones), narrow, idle and deselected transfers, a SEQ transfer, overlapped transfers, STATUS.update_pending right after COMMIT, DROPPED, IRQ_STATUS and ``irq`` against IRQ_ENABLE, STATUS.acc_busy during a run, ID. Deselected writes answered by another slave after 1 to 3 wait states, each with the tile's next transfer (a COMMIT with bit 0 clear, a read or a write) waiting on the bus behind it. The other slave's data has every bit set, so a tile that sampled the waiting address phase early would commit (STATUS.update_pending must stay 0) or would write that data into the register it last addressed.
      - register port
    * - ``+test=directed``
      - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. For every bit of the line address, a READ and a WRITE whose first lines differ in that bit alone (set in the WRITE's line, then in the READ's), each group measured on its own at 1.0 flit per cycle: a WRITE held by an older READ that overlaps it, with two READs of the pair behind it, and a WRITE that arrives while the READ of the pair runs. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. The turn after a core reset, 22 times: a WRITE of four lines cut short by a READ head after three data flits has its ERROR ready in the same cycle as the READ_DATA, which must leave first. The two first lines differ in one bit and the ranges don't overlap, so a READ held back by an overlap check that is too wide loses its turn. READs and WRITEs on one address back to back.
@@ -93,6 +93,45 @@ The workload prints these lines, which sign-off reads against the goals of the t
    * - ``acc_macs_per_column_cycle``
      - ``W * H * Cin * 9`` over the MAC cycles of ACC_DONE
      - at least 8.0
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all eleven runs, at both levels, and requires 90% of each. The six slices count as one module. These figures are from run coverage-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - tile
+     - 1085 of 1085 (100%)
+     - 339 of 339 (100%)
+   * - slice
+     - 369 of 369 (100%)
+     - 91 of 91 (100%)
+
+Before the ACC behind a full transmit queue (``acc``) and the wait states of another slave (``registers``) were added, the runs reached 1090 of 1096 lines and 339 of 343 branches at the tile (99.5% and 98.8%), and 370 of 372 lines and 92 of 93 branches at the slice (99.5% and 98.9%). The missed points and what became of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - outcome
+   * - ``hma_regs``, the data phase flag held while ``ahb_hready`` is low
+     - reached by the wait states of another slave (``registers``)
+   * - ``hma_scheduler``, an ACC response that waits for transmit room
+     - reached by the ACC behind a full transmit queue (``acc``)
+   * - ``hma_scheduler``, the second place of the write buffer written on its own
+     - excluded, no input reaches it
+   * - ``hma_conv_ctrl``, the default item of the phase case
+     - excluded, no input reaches it
+
+Both exclusions stand in the sign-off configuration with their reasons.
+
+- The phase register of ``hma_conv_ctrl`` only ever takes its five state codes, so the default item of its case is never taken. The exclusion's text also matches the empty default of the loop case, which every run reaches, so that point leaves the count too.
+- The second place of the write buffer never loads. It would load only when the first place loses its bank to a read line and the next data line meets that bank as well. A first place that loses its bank was loaded in the cycle before with the line just ahead, which lies in the other bank, because the lines of a WRITE are consecutive and the read engine never issues two lines of one bank in consecutive cycles (the lines of a READ alternate banks, and each READ's head slot separates its lines from those of the previous READ). The rule that the write engine takes no data flit with two lines buffered is therefore never exercised either. The remark in the interface document (Faille-HMA interface, Throughput) that reads which waited behind an ACC can take one bank in three consecutive cycles holds for the protocol model, whose one-line READs issue back to back, but not for the RTL.
 
 Not covered here
 ----------------

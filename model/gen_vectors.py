@@ -55,6 +55,12 @@ def random_int8(rng, count):
     return [rng.randint(-128, 127) for _ in range(count)]
 
 
+def invert(values):
+    if isinstance(values, list):
+        return [invert(value) for value in values]
+    return ~values
+
+
 class Run:
     """One bench run: a command script for the bench and the responses the
     model expects, in the streams the checker keeps apart."""
@@ -192,8 +198,10 @@ class Run:
         self.command(cmd, int(pipelined), data)
         self.estimate += int(6 * FABRIC_RATIO)
 
-    def ahb_write(self, offset, value, size=2, trans=TRANS_NONSEQ, select=1, pipelined=False):
-        self.ahb(CMD_AHB_WRITE, offset, value, 0, size, trans, select, pipelined)
+    def ahb_write(self, offset, value, size=2, trans=TRANS_NONSEQ, select=1, pipelined=False, waits=0):
+        """waits: wait states of the other slave that answers a deselected transfer."""
+        self.ahb(CMD_AHB_WRITE, offset, value, 0, size, trans, select, pipelined, timeout=waits)
+        self.estimate += int(waits * FABRIC_RATIO)
         if select and trans in (TRANS_NONSEQ, TRANS_SEQ):
             self.tile.registers.write(offset, value, size)
 
@@ -270,19 +278,27 @@ class Run:
         self.fabric_reset_release()
 
     # CONVOLUTION
-    def load_operands(self, shape, slices=range(hm.SLICES)):
+    def load_operands(self, shape, slices=range(hm.SLICES), inverse=None):
+        """Random operands, or with inverse the operands that an earlier call
+        returned with every bit inverted."""
+        loaded = {}
         for index in slices:
-            act = [[random_int8(self.rng, shape.width) for _ in range(shape.height)]
-                   for _ in range(shape.in_channels)]
-            weight = [[[random_int8(self.rng, 3) for _ in range(3)]
+            if inverse is None:
+                act = [[random_int8(self.rng, shape.width) for _ in range(shape.height)]
                        for _ in range(shape.in_channels)]
-                      for _ in range(shape.out_channels)]
+                weight = [[[random_int8(self.rng, 3) for _ in range(3)]
+                           for _ in range(shape.in_channels)]
+                          for _ in range(shape.out_channels)]
+            else:
+                act, weight = (invert(values) for values in inverse[index])
+            loaded[index] = (act, weight)
             base = index * hm.SLICE_WORDS
             for words in (pack_activations(act, shape), pack_weights(weight, shape)):
                 first = min(words)
                 values = [words[offset] for offset in range(first, first + len(words))]
                 for start in range(0, len(values), hm.MAX_WORDS):
                     self.write(base + first + start, values[start:start + hm.MAX_WORDS])
+        return loaded
 
     def read_results(self, shape, slices=range(hm.SLICES)):
         for index in slices:
@@ -989,11 +1005,14 @@ def acc_run():
     # out_base odd the results of the block go to that bank too, so the feed's
     # reads and the packer's writes meet on the same SRAMs.
     run.note("all taps, busy packer")
-    for shape in (Shape(1, 2, 8, hm.COLUMNS, act_base=0, weight_base=8, out_base=64),
+    all_taps = Shape(1, 2, 8, hm.COLUMNS, act_base=0, weight_base=8, out_base=64)
+    all_taps_operands = None
+    for shape in (all_taps,
                   Shape(2, 4, 1, hm.COLUMNS, act_base=0, weight_base=8, out_base=64),
                   Shape(8, 3, 1, hm.COLUMNS, act_base=0, weight_base=16, out_base=65)):
         run.configure(shape)
-        run.load_operands(shape)
+        operands = run.load_operands(shape)
+        all_taps_operands = all_taps_operands or operands
         run.acc()
         run.read_results(shape)
         run.wait()
@@ -1013,6 +1032,36 @@ def acc_run():
         run.acc()
         run.read_results(shape)
         run.wait()
+
+    # The READ_DATA of 21 flits fills the router's buffer (8) and the transmit
+    # queue (13), so the ACC behind it finishes, or fails its mode check, with
+    # no room for its response, which waits until the credits come back. The
+    # READ behind the ACC must still leave after it.
+    run.note("acc response without room")
+    held = Shape(1, 2, 1, hm.COLUMNS, act_base=8, weight_base=16, out_base=64)
+    for mode in (1, 0):
+        run.configure(held, mode=mode)
+        if mode:
+            run.load_operands(held)
+        run.wait()
+        run.drain(DRAIN_HOLD)
+        run.read(hold_area, 80)
+        run.acc()
+        run.read(hold_area + 80, 8)
+        run.idle(200)
+        run.drain(DRAIN_ALWAYS)
+        if mode:
+            run.read_results(held)
+        run.wait()
+
+    # The shape with 8 input channels once more, every operand bit inverted, so
+    # that each bit of every weight of every column is seen at both values.
+    run.note("all taps, inverted operands")
+    run.configure(all_taps)
+    run.load_operands(all_taps, inverse=all_taps_operands)
+    run.acc()
+    run.read_results(all_taps)
+    run.wait()
     run.finish()
     return run
 
@@ -1081,6 +1130,24 @@ def registers():
     run.ahb_write(hm.MODE, 0, pipelined=True)
     run.ahb_read(hm.MODE)
     run.commit()
+
+    # Deselected writes answered by another slave after wait states, with the
+    # tile's next transfer waiting on the bus. Their data has every bit set,
+    # which would show as a commit, or in the register the tile last addressed,
+    # if the tile took the waiting address phase early.
+    run.note("wait states of another slave")
+    run.ahb_write(hm.SHAPE, 0x00412305, pipelined=True)
+    run.ahb_write(hm.SHAPE, 0xFFFFFFFF, select=0, pipelined=True, waits=3)
+    run.ahb_write(hm.COMMIT, 0xFFFFFFFE, pipelined=True)
+    run.ahb_read(hm.SHAPE, pipelined=True)
+    run.ahb_write(hm.COMMIT, 0xFFFFFFFF, select=0, pipelined=True, waits=2)
+    run.ahb_read(hm.STATUS, 0, hm.STATUS_UPDATE_PENDING, pipelined=True)
+    run.ahb_write(hm.BASE_O, 0x155, pipelined=True)
+    run.ahb_write(hm.MODE, 0xFFFFFFFF, select=0, pipelined=True, waits=1)
+    run.ahb_read(hm.BASE_O, pipelined=True)
+    run.ahb_read(hm.MODE, pipelined=True)
+    run.ahb_read(hm.SHAPE)
+    run.ahb_read(hm.STATUS, 0, hm.STATUS_UPDATE_PENDING)
 
     run.note("dropped flits")
     stray(run, [hm.KIND_BODY, hm.KIND_BODY, hm.KIND_TAIL])

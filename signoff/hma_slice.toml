@@ -45,3 +45,9 @@ input_ns = [0.0, 0.30]
 output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "hma_conv_ctrl"
+text = ["default: begin"]
+reason = "phase only ever takes IDLE, PREP, LOAD, MAC or DRAIN, from reset and from its own case, so the default item of the phase case is never taken. The text also matches the empty default of the loop case, which IDLE and DRAIN reach in every run."

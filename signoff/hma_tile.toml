@@ -70,3 +70,47 @@ output_ns = [0.0, 1.2]
 name = ["scan_in", "scan_out"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "hma_conv_ctrl"
+text = ["default: begin"]
+reason = "phase only ever takes IDLE, PREP, LOAD, MAC or DRAIN, from reset and from its own case, so the default item of the phase case is never taken. The text also matches the empty default of the loop case, which IDLE and DRAIN reach in every run."
+
+[[coverage.exclude]]
+module = "hma_scheduler"
+text = ["end else if (buf_write[1]) begin"]
+reason = "The second place of the write buffer never loads. It loads only when the first place loses its bank to a read line and the next data line meets that bank as well. A first place that loses its bank was loaded in the cycle before with the line just ahead, which lies in the other bank, because the lines of a WRITE are consecutive and the read engine never issues two lines of one bank in consecutive cycles (the lines of a READ alternate banks, and each READ head slot separates its lines from those of the previous READ)."
+
+# CLOCK AND RESET CROSSINGS
+# clk_core and clk_fabric are asynchronous, and both reset pins are
+# asynchronous to both clocks.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.stage1"]
+modes = ["func"]
+reason = "the core reset pin enters through a two-stage synchronizer on both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_reset_fabric.stage1"]
+modes = ["func"]
+reason = "the fabric reset pin enters through a two-stage synchronizer on both edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.stage2"]
+reason = "the synchronized core reset reaches the fabric domain only as the in-reset level, through u_regs.u_sync_in_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.push_req", "u_regs_core.done_toggle", "u_regs_core.dropped_gray", "u_regs_core.loaded", "u_regs_core.push_ack", "u_scheduler.acc_running"]
+reason = "a push request and its acknowledge as levels, the run-done toggle, the dropped count in Gray code, and the loaded and busy levels, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_shape", "u_regs.hold_acc_enable"]
+to = ["u_regs_core.shape", "u_regs_core.acc_enable"]
+reason = "the committed register set is held stable from the push request until its acknowledge, and the core loads it only on the synchronized request"

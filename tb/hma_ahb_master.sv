@@ -11,7 +11,8 @@ module hma_ahb_master
   output logic [2:0]  hburst,
   output logic [3:0]  hprot,
   output logic [31:0] hwdata,
-  input  logic        hready,                        // the slave's hreadyout, fed back
+  input  logic        hreadyout,                     // the slave's own
+  output logic        hready,                        // hreadyout, or low for another slave's wait states
   input  logic [31:0] hrdata,
   input  logic        hresp,
   input  logic        irq
@@ -25,6 +26,8 @@ module hma_ahb_master
   int      reset_cycles;
   bit      ready_seen;
   longint  transfers;
+  logic    other_wait;                               // a deselected transfer's slave holds hready low
+  int      wait_left;
 
   initial begin
     rst_pin_n = 1'b0;
@@ -41,7 +44,11 @@ module hma_ahb_master
     reset_cycles = 0;
     ready_seen = 1'b0;
     transfers = 0;
+    other_wait = 1'b0;
+    wait_left = 0;
   end
+
+  assign hready = hreadyout & ~other_wait;
 
   // SCRIPT INTERFACE
   function automatic void push(ahb_op_t op);
@@ -81,27 +88,35 @@ module hma_ahb_master
     if (!rst_pin_n) begin
       reset_cycles++;
       ready_seen = 1'b0;
-      if (reset_cycles > 3 && hready !== 1'b0) fail("hreadyout is not low while the register block is in reset");
+      if (reset_cycles > 3 && hreadyout !== 1'b0) fail("hreadyout is not low while the register block is in reset");
     end else begin
       reset_cycles = 0;
-      if (hready === 1'b1) ready_seen = 1'b1;
+      if (hreadyout === 1'b1) ready_seen = 1'b1;
       else if (ready_seen) fail("hreadyout fell outside a fabric reset");
     end
 
     if (hready === 1'b1) begin
       if (data_busy) begin
-        complete(data_op);
+        if (data_op.select) complete(data_op);
         data_busy = 1'b0;
       end
       if (address_busy) begin
-        if (address_op.select && address_op.trans[1]) begin
+        if (address_op.trans[1] && (address_op.select || address_op.count > 0)) begin
           data_op = address_op;
           data_busy = 1'b1;
           hwdata <= address_op.kind == AHB_WRITE ? address_op.data : 32'h0;
           transfers++;
         end
+        // Another slave answers a deselected transfer after count wait states
+        if (!address_op.select && address_op.trans[1] && address_op.count > 0) begin
+          wait_left = int'(address_op.count);
+          other_wait <= 1'b1;
+        end
         address_busy = 1'b0;
       end
+    end else if (other_wait) begin
+      wait_left--;
+      if (wait_left == 0) other_wait <= 1'b0;
     end
 
     // Next address phase, or a bench operation once the bus is quiet

@@ -39,6 +39,7 @@ module hma_tb;
   logic [3:0]  ahb_hprot;
   logic [31:0] ahb_hwdata;
   logic [31:0] ahb_hrdata;
+  logic        ahb_hready;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
   logic        irq;
@@ -100,7 +101,7 @@ module hma_tb;
     .ahb_hburst     (ahb_hburst),
     .ahb_hprot      (ahb_hprot),
     .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hreadyout),
+    .ahb_hready     (ahb_hready),
     .ahb_hrdata     (ahb_hrdata),
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
@@ -143,7 +144,8 @@ module hma_tb;
     .hburst    (ahb_hburst),
     .hprot     (ahb_hprot),
     .hwdata    (ahb_hwdata),
-    .hready    (ahb_hreadyout),
+    .hreadyout (ahb_hreadyout),
+    .hready    (ahb_hready),
     .hrdata    (ahb_hrdata),
     .hresp     (ahb_hresp),
     .irq       (irq)
