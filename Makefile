@@ -126,6 +126,8 @@ include tools/equiv.mk
 include murphi/model.mk
 include flow/hma_tile/tile.mk
 include checks/sim.mk
+include checks/timing.mk
+include checks/power.mk
 
 # The test command: function checks, the flow at full size, the project's
 # checks on it and the equivalence proof.

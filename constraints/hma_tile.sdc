@@ -11,6 +11,13 @@ set_load $mesh_load [get_ports {mesh_rx_credit mesh_tx_valid mesh_tx_flit[*]}]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The slices' SRAMs have a typical view only, so in flat timing across the
+# tile they take the slice's double derate.
+set sram_cells [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $sram_cells]} {
+  set_timing_derate -cell_delay -early 0.90 $sram_cells
+  set_timing_derate -cell_delay -late 1.10 $sram_cells
+}
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers of each domain.

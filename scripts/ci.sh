@@ -23,6 +23,21 @@ step() {
   fi
 }
 
+# A project check that misses passes only when signoff/pending lists its key,
+# and a listed key whose check passes fails until its row is removed.
+pending_check() {
+  local key="$1"
+  shift
+  local listed=0
+  grep -q "^$key " signoff/pending && listed=1
+  if "$@"; then
+    [ "$listed" -eq 0 ] || { echo "$key passes: remove its row from signoff/pending"; return 1; }
+  else
+    [ "$listed" -eq 1 ] || return 1
+    echo "missed, listed in signoff/pending under $key"
+  fi
+}
+
 # A sign-off run passes when its verdict is PARTIAL or OPEN.
 signoff_step() {
   local out="$1"
@@ -53,6 +68,15 @@ done
 step slice_early signoff_step build/signoff/ci-hma_slice.early signoff/hma_slice.toml --early build/hma_slice/place.def
 step tile_early signoff_step build/signoff/ci-hma_tile.early signoff/hma_tile.toml --early build/hma_tile/place.def
 step equivalence make equiv
+
+# THE PROJECT'S OWN CHECKS on the final layouts, each with its bad input
+step scan_and_reset_simulation make simcheck
+step scan_and_reset_faults make simcheck-fault
+step flat_timing_clocks_slvt make timing-checks
+step flat_timing_faults make timing-faults
+step sram_power pending_check sram_power make sram-power
+step sram_power_fault make sram-power-fault
+step tile_bump_sources python3 scripts/tile_bumps.py build/hma_tile/floorplan.def --check signoff/hma_tile.bumps.toml
 
 wait "$function_job"
 read -r function_passed function_failed function_failures < build/ci/function.result || true
