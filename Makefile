@@ -129,6 +129,17 @@ include checks/sim.mk
 include checks/timing.mk
 include checks/power.mk
 
+# SIGN-OFF, outside CI
+# Both levels from their sources to GDS, the sign-off command at the slice
+# and then at the tile, whose levels check reads the slice's run, and the
+# project's own checks on the same layouts. A listed miss still fails here.
+.PHONY: signoff checks
+checks: simcheck timing-checks sram-power
+signoff: gds
+	signoff run signoff/hma_slice.toml -j 4
+	signoff run signoff/hma_tile.toml -j 4
+	$(MAKE) -k checks
+
 # The test command: function checks, the flow at full size, the project's
 # checks on it and the equivalence proof.
 ci:

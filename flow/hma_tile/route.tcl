@@ -97,8 +97,7 @@ puts "route: [tool_wiring_faults] wiring faults"
 save_stage route
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef [stage_file route spef]
+extract_routed_parasitics [stage_file route spef]
 foreach corner $corners {
   read_spef -corner $corner [stage_file route spef]
 }

@@ -9,6 +9,10 @@ SLICE_VIEWS := build/hma_slice/views
 
 $(STAMPS)/hma_tile-floorplan.sha: $(SLICE_VIEWS)/hma_slice_slow.lib $(SLICE_VIEWS)/hma_slice.lef flow/hma_tile/pins.tcl
 
+# From the clock tree on, the stages time the slices at every corner.
+$(STAMPS)/hma_tile-clock.sha $(STAMPS)/hma_tile-route.sha $(STAMPS)/hma_tile-eco.sha: \
+  $(SLICE_VIEWS)/hma_slice_typical.lib $(SLICE_VIEWS)/hma_slice_fast.lib
+
 # CONGESTION
 $(TILE_BUILD)/reports/congestion.summary: $(TILE_BUILD)/place.odb flow/hma_tile/congestion.tcl
 	$(call run_logged,$(call place_and_route,flow/hma_tile/congestion.tcl),$(TILE_BUILD)/congestion.log)

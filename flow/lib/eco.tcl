@@ -4,9 +4,7 @@
 # Otherwise it repairs the ends that miss, moves only the new and resized
 # cells, and routes again only the nets whose pins changed or moved.
 proc extracted_timing {stage corners} {
-  global kit_dir
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef [stage_file $stage spef]
+  extract_routed_parasitics [stage_file $stage spef]
   foreach corner $corners {
     read_spef -corner $corner [stage_file $stage spef]
   }

@@ -100,3 +100,20 @@ proc read_corner_libraries {corners} {
     }
   }
 }
+
+# Extraction of the routed wires, written as SPEF. The technology LEF gives
+# the cut layers no resistance, so the extractor would count every via as a
+# short; the cuts take the values of the platform's RC script, in ohms.
+# Without them a 47 fF crossbar net into a slice read 38 ps fast.
+proc extract_routed_parasitics {spef} {
+  global kit_dir
+  set channel [open $kit_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  foreach {line layer kilohms} [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $spef
+}
