@@ -18,6 +18,9 @@ all: place
 # A failed step prints the end of its log.
 run_logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# OpenROAD's extraction of a routed stage, as sign-off extracts
+extract = LEVEL=$(1) STAGE=$(2) openroad -exit -no_splash -threads $(THREADS) flow/lib/extract.tcl
+
 # CONTENT STAMPS
 # A step is redone when the content of its inputs changes, not their dates.
 # Each step depends on a stamp that lists its inputs' checksums, and the
@@ -51,14 +54,19 @@ $(STAMPS)/$(1)-clock.sha: build/$(1)/place.odb flow/$(1)/clock.tcl $$($(1)_SETUP
 build/$(1)/clock.odb: $(STAMPS)/$(1)-clock.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/clock.tcl),build/$(1)/clock.log)
 
+# The routed stages' parasitics come from OpenROAD's extraction of the DEF.
 $(STAMPS)/$(1)-route.sha: build/$(1)/clock.odb flow/$(1)/route.tcl $$($(1)_SETUP)
 build/$(1)/route.odb: $(STAMPS)/$(1)-route.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/route.tcl),build/$(1)/route.log)
+	$$(call run_logged,$$(call extract,$(1),route),build/$(1)/extract_route.log)
 
-# The ECO stage on the routed database writes the final layout.
-$(STAMPS)/$(1)-eco.sha: build/$(1)/route.odb flow/$(1)/eco.tcl flow/lib/eco.tcl $$($(1)_SETUP)
+# The ECO stage on the routed database writes the final layout, which is
+# then extracted and timed at every corner.
+$(STAMPS)/$(1)-eco.sha: build/$(1)/route.odb flow/$(1)/eco.tcl flow/lib/eco.tcl flow/$(1)/final.tcl $$($(1)_SETUP)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: $(STAMPS)/$(1)-eco.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/eco.tcl),build/$(1)/eco.log)
+	$$(call run_logged,$$(call extract,$(1),final),build/$(1)/extract_final.log)
+	$$(call run_logged,$$(call place_and_route,flow/$(1)/final.tcl),build/$(1)/final.log)
 
 $(1): build/$(1)/place.odb
 endef

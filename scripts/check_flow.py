@@ -266,6 +266,9 @@ def main():
 
     try:
         log = read_log(build / f"{LOG_NAMES.get(stage, stage)}.log")
+        # The final stage's timing runs in a session of its own.
+        if stage == "final":
+            log += read_log(build / "final.log")
     except Exception as error:
         tally.run("run", lambda: (False, str(error)))
         return tally.close()

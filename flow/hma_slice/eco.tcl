@@ -7,10 +7,3 @@ source flow/lib/eco.tcl
 set corners {slow fast}
 run_eco $corners 12 6 {scan_en test_mode}
 save_stage final
-
-# TIMING ON EXTRACTED WIRES
-extracted_timing final $corners
-report_corners final $corners
-report_stage final
-report_utilization final
-report_clock_arrivals final

@@ -7,11 +7,3 @@ source flow/lib/eco.tcl
 set corners {slow typical fast}
 run_eco $corners 10 0 scan_en
 save_stage final
-
-# TIMING ON EXTRACTED WIRES
-extracted_timing final $corners
-report_corners final $corners
-report_stage final
-report_utilization final
-report_clock_arrivals final
-report_tile_clock final $corners

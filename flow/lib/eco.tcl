@@ -3,13 +3,6 @@
 # above the floor given.
 # Otherwise it repairs the ends that miss, moves only the new and resized
 # cells, and routes again only the nets whose pins changed or moved.
-proc extracted_timing {stage corners} {
-  extract_routed_parasitics [stage_file $stage spef]
-  foreach corner $corners {
-    read_spef -corner $corner [stage_file $stage spef]
-  }
-}
-
 proc placement_snapshot {block} {
   set snapshot [dict create]
   foreach inst [$block getInsts] {

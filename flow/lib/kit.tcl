@@ -102,9 +102,8 @@ proc read_corner_libraries {corners} {
 }
 
 # Extraction of the routed wires, written as SPEF. The technology LEF gives
-# the cut layers no resistance, so the extractor would count every via as a
-# short; the cuts take the values of the platform's RC script, in ohms.
-# Without them a 47 fF crossbar net into a slice read 38 ps fast.
+# the cut layers no resistance, so the cuts take the values of the
+# platform's RC script, in ohms, as in sign-off's extraction.
 proc extract_routed_parasitics {spef} {
   global kit_dir
   set channel [open $kit_dir/setRC.tcl]
