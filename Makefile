@@ -60,11 +60,14 @@ build/$(1)/route.odb: $(STAMPS)/$(1)-route.sha
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/route.tcl),build/$(1)/route.log)
 	$$(call run_logged,$$(call extract,$(1),route),build/$(1)/extract_route.log)
 
-# The ECO stage on the routed database writes the final layout, which is
-# then extracted and timed at every corner.
+# The ECO stage on the routed database writes the final layout in two
+# rounds, each timed on OpenROAD's extraction of the one before, and the
+# final layout is then extracted and timed at every corner.
 $(STAMPS)/$(1)-eco.sha: build/$(1)/route.odb flow/$(1)/eco.tcl flow/lib/eco.tcl flow/$(1)/final.tcl $$($(1)_SETUP)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: $(STAMPS)/$(1)-eco.sha
-	$$(call run_logged,$$(call place_and_route,flow/$(1)/eco.tcl),build/$(1)/eco.log)
+	$$(call run_logged,ECO_FROM=route ECO_TO=eco1 $$(call place_and_route,flow/$(1)/eco.tcl),build/$(1)/eco1.log)
+	$$(call run_logged,$$(call extract,$(1),eco1),build/$(1)/extract_eco1.log)
+	$$(call run_logged,ECO_FROM=eco1 ECO_TO=final $$(call place_and_route,flow/$(1)/eco.tcl),build/$(1)/eco.log)
 	$$(call run_logged,$$(call extract,$(1),final),build/$(1)/extract_final.log)
 	$$(call run_logged,$$(call place_and_route,flow/$(1)/final.tcl),build/$(1)/final.log)
 

@@ -196,13 +196,17 @@ def check_routed(design):
 
 
 def check_drc(report, log):
-    # An ECO that found nothing to repair leaves the route stage's wires.
+    # The final layout holds the route stage's wires and those of each ECO
+    # round that repaired something.
     if report.stem == "final":
-        if any("eco: nothing to repair" in line for line in log):
-            report = report.with_name("route.drc")
-            log = read_log(report.parent.parent / "route.log")
-        else:
-            report = report.with_name("eco.drc")
+        build = report.parent.parent
+        reports = [report.with_name("route.drc")]
+        for round_log, start in (("eco1.log", "route"), ("eco.log", "eco1")):
+            if not any("eco: nothing to repair" in line for line in read_log(build / round_log)):
+                reports.append(report.with_name(f"eco_{start}.drc"))
+        results = [check_drc(path, read_log(build / "route.log") if path.stem == "route" else []) for path in reports]
+        failed = [text for ok, text in results if not ok]
+        return not failed, "; ".join(failed or [text for ok, text in results])
     if not report.exists():
         return False, f"{report} is missing (detailed_route writes no -output_drc report)"
     violations = sum(1 for line in report.read_text().splitlines() if line.strip().startswith("violation type:"))

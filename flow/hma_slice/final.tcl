@@ -7,6 +7,7 @@ load_stage_at_corners final $corners
 foreach corner $corners {
   read_spef -corner $corner [stage_file final spef]
 }
+read_sdc $sdc
 report_corners final $corners
 report_stage final
 report_utilization final

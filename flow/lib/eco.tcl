@@ -11,32 +11,46 @@ proc placement_snapshot {block} {
   return $snapshot
 }
 
-proc run_eco {corners margin floor test_ports} {
-  global build
+# A level may give a command that adjusts the clock on the extracted wires
+# first; it returns the number of cells that it added.
+proc run_eco {from corners margin floor test_ports {adjust {}}} {
+  global build sdc
   set ::clock_tree_built 1
-  load_stage_at_corners route $corners
+  load_stage_at_corners $from $corners
   unset_case_analysis [get_ports $test_ports]
   set block [ord::get_db_block]
 
   # Extraction drops the router's patches, so the routed wires are timed
-  # from the parasitics that the route stage wrote.
+  # from the parasitics written beside the database.
   foreach corner $corners {
-    read_spef -corner $corner [stage_file route spef]
+    read_spef -corner $corner [stage_file $from spef]
+  }
+
+  # The port budgets count from the registers' mean clock arrival, so the
+  # constraints are read again once the wires are annotated.
+  read_sdc $sdc
+  unset_case_analysis [get_ports $test_ports]
+  report_corners eco_before $corners
+  report_stage eco_before
+  unset_case_analysis [get_ports $test_ports]
+  set before [placement_snapshot $block]
+  set added 0
+  if {$adjust ne ""} {
+    set added [uplevel #0 $adjust]
+    read_sdc $sdc
+    unset_case_analysis [get_ports $test_ports]
   }
 
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  puts [format "eco: extracted setup %.1f ps, hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-  report_corners eco_before $corners
-  report_stage eco_before
+  puts [format "eco: extracted setup %.1f ps, hold %.1f ps, %d cells added to the clock" [expr {$setup * 1e12}] [expr {$hold * 1e12}] $added]
   set floor [expr {$floor * 1e-12}]
-  if {$setup >= 0 && $hold >= $floor} {
+  if {$setup >= 0 && $hold >= $floor && $added == 0} {
     puts "eco: nothing to repair"
     return
   }
 
   # REPAIR
-  set before [placement_snapshot $block]
   remove_fillers
   global_route -start_incremental
   if {$hold < $floor} {
@@ -47,9 +61,11 @@ proc run_eco {corners margin floor test_ports} {
   }
 
   # Cells that the repair left alone are locked while the new ones are
-  # legalized, so that no other net loses its wires.
+  # legalized, so that no other net loses its wires. Clock cells added by
+  # the level's own adjustment stand in crowded channels, and their
+  # neighbours are left free to make room.
   set held {}
-  foreach inst [$block getInsts] {
+  foreach inst [expr {$added ? {} : [$block getInsts]}] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
@@ -81,7 +97,7 @@ proc run_eco {corners margin floor test_ports} {
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
-  set drc $build/reports/eco.drc
+  set drc $build/reports/eco_$from.drc
   detailed_route -output_drc $drc -verbose 1
   for {set call 2} {$call <= 3 && [router_violations $drc] > 0} {incr call} {
     detailed_route -output_drc $drc -verbose 1
