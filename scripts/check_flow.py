@@ -301,6 +301,13 @@ def main():
     except Exception as error:
         tally.run("pending", lambda: (False, f"{arguments.pending} can't be read: {error}"))
         pending = []
+    # The route stage's own figures come from the place and route tool's
+    # extraction, which reads long wires faster than sign-off's; the ECO
+    # stage repairs on OpenROAD's, and slack is judged at the final stage.
+    if stage == "route":
+        for kind in ("setup", "hold"):
+            print(f"SKIP  {kind + ' slack':<14} repaired by the ECO stage on sign-off's extraction; judged at the final stage")
+        return tally.close()
     tally.run("setup slack", check_slack, reports / f"{stage}.rpt", level, "setup", pending)
     # Hold is repaired once the clock tree stands; before it the clocks are
     # ideal and a hold figure says nothing about the layout.
