@@ -44,6 +44,27 @@ ALLOWED_WARNINGS = (
 )
 
 
+# The tile's SPEF names its unread inputs, which the netlist leaves without
+# a net. A missing pin is allowed only for an input that the tile's sign-off
+# configuration lists as unread, with its reason.
+def unread_inputs():
+    import tomllib
+    config = tomllib.loads((Path(__file__).resolve().parent.parent / "signoff" / "hma_tile.toml").read_text())
+    names = []
+    for entry in config.get("allow", []):
+        if entry.get("what") == "unread_input":
+            names += entry.get("names", [])
+    return names
+
+
+def allowed_missing_pin(line):
+    match = re.search(r"\[WARNING STA-0363\] pin '([^']+)' not found\.", line)
+    if not match:
+        return False
+    pin = match.group(1)
+    return any(re.fullmatch(re.escape(name) + r"(\[\d+\])?", pin) for name in unread_inputs())
+
+
 class CheckError(Exception):
     pass
 
@@ -235,7 +256,8 @@ def session_faults(session):
     for line in session.log.read_text(errors="replace").splitlines():
         if line.startswith(("[ERROR", "Error")):
             faults.append(line.strip())
-        elif line.startswith("[WARNING") and not any(rule.search(line) for rule in ALLOWED_WARNINGS):
+        elif line.startswith("[WARNING") and not any(rule.search(line) for rule in ALLOWED_WARNINGS) \
+                and not allowed_missing_pin(line):
             warnings.append(line.strip())
     summary = read_summary(session)
     if "done" not in summary:

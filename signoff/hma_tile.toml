@@ -33,6 +33,12 @@ what = "unread_input"
 names = ["mesh_rx_flit[256]", "mesh_rx_flit[257]", "mesh_rx_flit[258]", "mesh_rx_flit[259]", "mesh_rx_flit[260]", "mesh_rx_flit[261]", "mesh_rx_flit[262]", "mesh_rx_flit[263]", "mesh_rx_flit[264]", "mesh_rx_flit[265]", "mesh_rx_flit[266]", "mesh_rx_flit[267]", "mesh_rx_flit[268]", "mesh_rx_flit[285]"]
 reason = "the header's reserved bits and the class bit of a received flit are ignored on receive"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp"]
+reason = "no register field reaches above bit 24 and these bits of the ID code are 0, and every transfer is answered OKAY"
+
 # DROP ANALYSIS
 # Each SRAM is charged its every-cycle power on top of the workload's.
 [power]
