@@ -283,7 +283,28 @@ Pins: the mesh link on the middle 200 um of the west edge, in the router's pin o
 
 In a slice the eight SRAMs stand in one row along an edge, R0 or MY in back-to-back pairs, flush with the core edge. Each pin edge carries 139 pins that escape on M3 and M5, which needs about 5 um of channel per SRAM edge at 75% track use, so a shared channel between pairs is about 10 um and an end channel about 5 um. The MAC columns sit in the band beside the SRAM row with the operand feed at their centre, and bank control sits between the SRAM pin channels and the crossbar pins. The slice routes on M1 to M5, the tile on M1 to M7, and M8 and M9 carry power.
 
-The outlines are derived from the first synthesis and the slice's 63% utilization, and are fixed at RTL freeze (Faille-HMA floorplan derivation). The slice's port budgets are derived from the tile floorplan (Faille-HMA slice port budgets).
+The outlines are derived from the slice's 63% utilization and fixed at RTL freeze (Faille-HMA floorplan derivation, Faille-HMA tile floorplan derivation). The slice's port budgets are derived from the tile floorplan (Faille-HMA slice port budgets).
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - area (um²)
+     - derived from
+   * - slice
+     - 175.932
+     - 128.250
+     - 22,563
+     - the SRAM row and its pin channels (width), and 8,393 um² of scan-netlist cells with a 4% placement allowance at 63% of the rows beside the SRAM row (height)
+   * - tile
+     - 394.956
+     - 421.200
+     - 166,355
+     - hub strip, two slice columns and the 12 um channel (width), three slice rows with two 12 um channels and the north channel (height), aspect 0.94
+
+The slice is wider than high because its width is set by the SRAM row, which the 63% rule does not move. The tile's two columns of three slices bring it near square.
 
 Clock
 -----

@@ -1,12 +1,12 @@
 Faille-HMA tile floorplan derivation
 ====================================
 
-The tile is a hub strip along the west edge and six hardened slices in two columns of three east of it. The hub holds all of the tile's own logic: the mesh port registers against the west pins, the receive and transmit queues, the scheduler, the crossbar hub and, at its south end, the register block. Channels of at most 12 um run between the slice columns, between the slice rows and along the north edge, and carry only the clock tree and repeaters. The floorplan script (``flow/hma_tile/floorplan.tcl``) takes the slice size from the slice abstract at every run, so the outline below follows the slice until it is fixed at RTL freeze.
+The tile is a hub strip along the west edge and six hardened slices in two columns of three east of it. The hub holds all of the tile's own logic: the mesh port registers against the west pins, the receive and transmit queues, the scheduler, the crossbar hub and, at its south end, the register block. Channels of at most 12 um run between the slice columns, between the slice rows and along the north edge, and carry only the clock tree and repeaters. The floorplan script (``flow/hma_tile/floorplan.tcl``) takes the slice size from the slice abstract and the hub width from the netlist at every run. With the RTL frozen, both are fixed, and the outline below is the tile's final one.
 
 Outline
 -------
 
-The width is the hub, two slices and the vertical channel, and the height is three slices, the two channels between the rows and the north channel. The figures below are those of the present slice abstract (175.932 x 128.250 um, Faille-HMA floorplan derivation) and the present netlist of the tile.
+The width is the hub, two slices and the vertical channel, and the height is three slices, the two channels between the rows and the north channel. The figures below are those of the frozen slice (175.932 x 128.250 um, Faille-HMA floorplan derivation) and the frozen netlist of the tile.
 
 .. list-table:: Width
    :header-rows: 1
@@ -16,7 +16,7 @@ The width is the hub, two slices and the vertical channel, and the height is thr
    * - die margin, west
      - 0.432
    * - hub strip
-     - 26.796
+     - 30.252
    * - west slice column (mirrored)
      - 175.932
    * - vertical channel
@@ -26,7 +26,7 @@ The width is the hub, two slices and the vertical channel, and the height is thr
    * - die margin, east
      - 0.432
    * - tile
-     - 391.500
+     - 394.956
 
 .. list-table:: Height
    :header-rows: 1
@@ -44,7 +44,7 @@ The width is the hub, two slices and the vertical channel, and the height is thr
    * - tile
      - 421.200
 
-The tile is 391.5 x 421.2 um. The plan's 385 x 345 um assumed a slice of about 172 x 102 um, and the slice came out 26 um taller once its rows were sized for the scan netlist.
+The tile is 394.956 x 421.200 um (166,355 um², aspect 0.94). The plan's 385 x 345 um assumed a slice of about 172 x 102 um, and the slice came out 26 um taller once its rows were sized for the scan netlist.
 
 Grid alignment sets the small figures. Every slice origin is on the 0.048 um pitch of M4 (y) and M5 (x), so the slice's tracks line up with the tile's. A mirrored slice lands on track only where its origin plus its width is 0.024 um off that pitch, so the west column moves east by up to 0.036 um (here 0.012 um), and the vertical channel is 11.976 um rather than 12. Row pitches are rounded down to the track pitch, which makes the channels between the rows 11.958 um. The die ends at most 12 um above the north row, margin included, and the core on a whole number of placement rows.
 
@@ -53,11 +53,11 @@ Hub width
 
 The hub's rows run the core's height and must take the tile's own cells at a placed utilization that timing repair can still work in. The floorplan script computes the width from the netlist at every run:
 
-- The synthesized netlist has 30,914 cells, 10,571 of them registers, and 5,487 um² of cells. Counted with every flop as its scan twin (``SDFHx1`` for ``DFFHQNx1``, 0.365 against 0.292 um²) it has 6,258 um².
-- Repair adds about a fifth in the hub, more than in a slice, because the crossbar and the mesh link drive long wires, so the placed hub carries about 7,510 um².
-- At 70% that is 10,728 um² of rows. Over the core height of 420.12 um the rows are 25.54 um wide, and with the 0.864 um keep-out beside the west slices the hub is 26.40 um, rounded up to 26.784 um on the 0.432 um step of the die margin.
+- The frozen netlist has 34,829 cells, 12,632 of them registers, and 6,216 um² of cells. Counted with every flop as its scan twin (``SDFHx1`` for ``DFFHQNx1``, 0.365 against 0.292 um²) it has 7,136 um².
+- Repair adds about a fifth in the hub, more than in a slice, because the crossbar and the mesh link drive long wires, so the placed hub carries about 8,564 um².
+- At 70% that is 12,234 um² of rows. Over the core height of 420.12 um the rows are 29.12 um wide, and with the 0.864 um keep-out beside the west slices and the 0.432 um step of the die margin the hub is 30.252 um.
 
-The placed hub came out at 63% of its rows. The width is fixed with the outline at RTL freeze.
+The placed hub came out at 63% of its rows in run tile-place-1, before the per-row hub registers. Once placed, the tile's rows in the hub and the channels hold 8,883 um² of standard cells, 31.8% of their 27,924 um² (run tile-final-1).
 
 Slices
 ------
