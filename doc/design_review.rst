@@ -100,22 +100,22 @@ Budgets
      - A row of eight SRAMs in a 162 um slice leaves 28 um for pin channels, where 278 pins per shared channel on M3 and M5 need about 33 um.
      - serious
      - Slice about 172 x 102 um with 10 um shared and 5 um end channels.
-     - slice global route, run slice-c8-2: no overflow, tightest gcell 117%
+     - slice global route, runs slice-c8-2 and slice-final-1: no overflow (congestion map in the run record)
    * - B2
      - The crossbar run vertically in the 12 um channel needs 566 to 822 of its about 580 vertical tracks.
      - serious
      - The hub fans out in its own strip; each row's buses run east on M6 at the row's height.
-     - tile global route, run tile-place-1: no overflow in the channel
+     - tile global route, runs tile-place-1 and tile-final-1: no overflow in any channel, over the slices or in the hub (congestion map in the run record)
    * - B3
      - At 2.3 to 3.8 W/mm² a 50 um bump pitch gives 1.8 to 3.0% drop, over the tile's 2% share.
      - serious
      - 40 um bump pitch per rail, feed points under each pad, straps sized for 2% with 10% headroom.
-     - sign-off ir at both levels (not run yet)
+     - sign-off ir at both levels, with the tile's 199 bumps as sources: slice 0.41% (run slice-final-1), tile not yet measured: its power check stopped on the scan buffers' names (run tile-final-1)
    * - B4
      - The trunk on M7 (vertical), a missing root-to-hub leg and a 150 ps slice tree gave 700 ps of insertion against 650.
      - serious
      - Trunk on M6 then M7, root in the channel, per-leg budget near 450 to 500 ps, fishbone along the mesh port registers.
-     - slice sign-off clocks, run slice-c8-2 (253 ps, 37.6 ps skew); tile tree, run tile-clock-1 (570.5 ps at SS, flow estimate); the flat script not built yet
+     - flat clock script, run tile-final-1: skew 61.0 to 116.6 ps across the tile and at most 36.6 ps in a slice, met; insertion 715.0 ps at SS, **missed** and listed, because the router writes the trunk's double-width rule as minimum-width taper
    * - B5
      - The workload clocks most SRAMs a fraction of cycles, so a check on average power passes while the view gives 3.77 mW at every-cycle access.
      - serious
@@ -125,7 +125,7 @@ Budgets
      - The drop analysis at workload power loads a slice's SRAM row with about 15 mW instead of 8 x 3.9 mW, so a grid sized on it is too weak.
      - serious
      - Each SRAM is charged at least its every-cycle power in the drop analysis at both levels.
-     - sign-off ir at both levels (not run yet)
+     - ``[power] macro_mw`` of 3.9 mW on each SRAM at both levels; sign-off ir, runs slice-final-1 and tile-final-1
 
 Second round
 ------------
@@ -153,7 +153,7 @@ Second round
      - A reset that asserts asynchronously reaches registers that reset synchronously inside their setup window, so some reset a cycle later or go metastable.
      - serious
      - Both edges of each reset pass a two-stage synchronizer; minimum reset width of 4 cycles stated.
-     - crossings check of the reset scheme (not run yet)
+     - sign-off crossings at the tile, run tile-final-1: both reset pins as listed reset schemes into their two-stage synchronizers, passed
    * - R4
      - The AHB bridge leaves reset first and writes MODE while the register block is still in reset; the slave answers OKAY and the write is lost.
      - serious
@@ -168,4 +168,4 @@ Second round
      - The slice grid is frozen without headroom, and the kit update's 12% of wire capacitance lifts a 0.97% drop over the 1% limit of the ECO configuration.
      - serious
      - The slice grid is sized for 0.9% at freeze.
-     - sign-off ir at the slice (not run yet)
+     - sign-off ir at the slice, run slice-final-1: 0.41% at workload power with each SRAM charged 3.9 mW more

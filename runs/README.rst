@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name.
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-1 and tile-final-1, which later sign-off runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,47 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0
      -
      -
+   * - slice-final-1
+     - 02a22c5, again at ee0fa26
+     - slice, frozen RTL
+     - GDS, full sign-off in both modes: SIGNOFF PASS
+     - +29.0 (sign-off)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - 8,966
+     - 41,895 synthesized, 47,633 placed
+   * - coverage-1
+     - e420b44
+     - both
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 100% of lines and branches at both levels; 29 of 30 and 19 of 20 mutants at both
+   * - tile-slack-1
+     - 3141e76
+     - tile
+     - sign-off slack only
+     - -3.2 (sign-off)
+     - -8.9
+     - -8.2 (FF)
+     - 0
+     - 0
+     -
+     - the flow's extraction read the long crossbar nets up to 71 ps fast
+   * - tile-final-1
+     - ee0fa26
+     - tile, frozen RTL
+     - GDS, full sign-off in both modes, not finished at landing (DRC, mutants); 7 checks fail or stop, listed
+     - +10.8 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 8,966 (clock stage)
+     - 34,829 synthesized, 52,223 final

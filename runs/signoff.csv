@@ -1,0 +1,17 @@
+name,figure,value
+hma_slice,bench_acc_macs_per_column_cycle,8
+hma_slice,bench_spm_read_latency_cycles,11
+hma_slice,bench_spm_rx_flits_per_cycle,1
+hma_slice,bench_spm_tx_flits_per_cycle,1
+hma_slice,cell_area_um2,8965.64
+hma_slice,core_area_um2,13887.9
+hma_slice,die_area_um2,22563.3
+hma_slice,excepted_endpoints,0
+hma_slice,exceptions,4
+hma_slice,hold_slack_ns,0.007088
+hma_slice,period_ns,0.714
+hma_slice,power_mw,59.2531
+hma_slice,setup_slack_ns,0.029045
+hma_slice,synth_cells,41895
+hma_slice,timed_endpoints,59720
+hma_slice,wire_length_um,403601

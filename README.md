@@ -2,31 +2,38 @@
 
 Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh processor, on ASAP7 at 1.4 GHz (714 ps). In scratchpad mode it serves remote READ and WRITE packets from its 288-bit mesh link out of 96 KB held in 48 SRAMs. In accelerator mode each of its six slices runs a 3x3 INT8 convolution on operands held in its own banks, on 8 MAC columns of 8 multiply-accumulate units. It is built in two hardened levels: the tile (`hma_tile`) and the slice (`hma_slice`, placed six times).
 
-![The placed tile: the hub strip on the west edge and six slices in two columns of three, the west column mirrored (placement density, run tile-place-3)](doc/images/tile_placed.png)
+![The routed tile: the hub strip on the west edge and six slices in two columns of three, the west column mirrored; each slice row's crossbar buses run east on M6 over the west slice (run tile-final-1)](doc/images/tile_routed.png)
 
-**Status: not signed off.** The design stands at its trial netlist. The RTL, the testbench, the constraints and both levels placed at full size are done, and the slice is also routed, with its views and GDS. The tile's clock and route stages have run once in a scratch build (run tile-clock-1), with one path 36.5 ps short, but are not yet in the make flow. The tile's GDS and the full sign-off runs at both levels are not done yet. Open items stand in `signoff/pending`, and the figures below are from the runs named in `runs/`.
+![The routed slice: eight SRAMs in back-to-back pairs along the south edge, with the MAC columns, operand feed and bank control above them (run slice-final-1)](doc/images/slice_layout.png)
+
+**Status: not signed off.** Both levels are built to GDS by the make flow, and the sign-off command has run in full, in both modes, at both levels. The slice signs off (SIGNOFF PASS, run slice-final-1). The tile's run (run tile-final-1) had not finished its DRC windows and mutants at landing. Of the checks that it judged, structure (passed on a rerun), equiv, rtl, parasitics and electrical failed, and power and the drop analysis stopped, each listed in `signoff/pending` with its cause and fix. Open items stand in `signoff/pending`, and every figure below names the run that made it (records in `runs/`).
+
+**RTL freeze.** The RTL is frozen at commit 5846193, and `rtl/` has not changed since. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. The outlines that the freeze fixes are derived in `doc/spec.rst` (Floorplan): the slice is 175.932 x 128.250 um (22,563 um²) and the tile 394.956 x 421.200 um (166,355 um²).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells, tile with six slices | about 290,000 | 286,247 synthesized (34,829 own, 41,903 a slice at `COLUMNS` = 8) | tile-place-3 |
-| core clock, slice, routed | 714 ps at SS, hold at FF | setup +28.0 ps at SS, hold +5.1 ps at FF (sign-off slack check) | slice-c8-2 |
-| core clock, tile, placed | WNS no worse than -36 ps at placement | WNS 0 (worst +28.3 ps) | tile-place-3 |
-| mesh and AHB port budgets | 290 ps, 1.2 ns | in the constraints, accepted by sign-off's early run; not yet timed on a routed tile | tile-place-3 |
-| remote read | 12 cycles | 11 cycles | bench-2 |
-| scratchpad throughput | 1.0 flit per cycle per link | 1.0 received, 1.0 sent | bench-2 |
-| accelerator throughput | 8 MACs per column per cycle | 8.0 | bench-2 |
-| clock insertion delay | 650 ps | slice 253 ps at SS; tile 570.5 ps at SS (routed in a scratch build, flow estimate) | slice-c8-2, tile-clock-1 |
-| clock skew | 120 ps tile, 60 ps slice | slice 37.6 ps; tile 99.7 ps at SS, 106.5 ps at FF (scratch build) | slice-c8-2, tile-clock-1 |
-| SLVT share | 32% per level | slice 8.1% (routed), tile 10.3% (placed) | slice-c8-2, tile-place-3 |
-| slice utilization | 63% | 62.7% placed | slice-c8-2 |
-| top channels | 12 um | 11.958 to 11.976 um | tile-place-3 |
-| static IR drop | 1% slice (0.9% at freeze), 2% tile | not run | |
+| cells, tile with six slices | about 290,000 | 286,199 synthesized (34,829 own, 41,895 a slice at `COLUMNS` = 8) | tile-final-1 |
+| core clock, slice | 714 ps at SS, hold at every corner | setup +29.0 ps at SS, hold +7.1 ps at FF (sign-off) | slice-final-1 |
+| core clock, tile | 714 ps at SS, hold at every corner | setup +10.8 ps at SS, hold +10.1 ps at FF (sign-off, the slices timed by their views); flat across both levels, register paths setup +11.6 ps and hold +7.6 ps | tile-final-1 |
+| mesh and AHB port budgets | 290 ps, 1.2 ns | timed by the tile's sign-off against its own registers (met at every corner); in flat timing the mesh ports miss against the mean of all registers, **listed** | tile-final-1 |
+| remote read | 12 cycles | 11 cycles | slice-final-1 |
+| scratchpad throughput | 1.0 flit per cycle per link | 1.0 received, 1.0 sent | slice-final-1 |
+| accelerator throughput | 8 MACs per column per cycle | 8.0 | slice-final-1 |
+| clock insertion delay | 650 ps | slice 253.4 ps at SS (sign-off); tile **715.0 ps at SS** in flat timing, **missed**, listed | slice-final-1, tile-final-1 |
+| clock skew | 120 ps tile, 60 ps slice | tile 61.0 / 85.8 / 116.6 ps at SS / TT / FF, slices at most 36.6 ps (flat timing) | tile-final-1 |
+| SLVT share | 32% per level | slice 8.0%, tile 17.1% of instances | tile-final-1 |
+| slice utilization | 63% | 62.7% placed | slice-final-1 |
+| top channels | 12 um | 11.958 to 11.976 um | tile-final-1 |
+| static IR drop | 1% slice (0.9% at freeze), 2% tile | slice 0.41%, tile **not measured**: the power check stops on the scan buffers' names, listed; each SRAM charged 3.9 mW more | slice-final-1, tile-final-1 |
 | SRAM power at every-cycle access | 3 mW | 3.90 mW from the view (estimate, typical-only view): **missed**, listed | sram-view |
-| mutants | 26 of 30, 14 of 20 control | tile 29 of 30 and 19 of 20, slice passes | mutants-2, bench-2 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | coverage-1 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 at both levels | slice-final-1, tile-final-1 |
+| scan | every chain shifts; mesh outputs low in test mode | 8 slice and 9 tile chains shift 320 bits each; mesh_tx_valid and mesh_rx_credit stay 0 | tile-final-1 |
+| reset | no control output unknown after reset | 5 of 5 known, netlist and RTL, from X | tile-final-1 |
 
-The SRAM miss comes from the platform view, which charges 1.345 pJ on each clock edge. The design review (B5) covers it.
+The SRAM miss comes from the platform view, which charges 1.345 pJ on each clock edge (design review B5).
 
 ## Building and testing
 
@@ -34,11 +41,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the flow at full size (the slice through routing, the tile through placement), the project's floorplan and flow-report checks, `signoff run --early` on each placed level, and the equivalence proof of each level's last netlist against the RTL. It prints a line for each step and closes with `N passed, N failed`.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power, and the bump sources, each with its bad input. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each step and closes with `N passed, N failed`. In a clean clone with an empty HOME it passed all 22 steps in about 60 minutes on this machine (commit 99e27d1).
 
-Other targets: `make synth`, `make place`, `make route` (stages per level, rebuilt when their inputs change), `make hma_slice-views`, `make hma_slice-gds`, `make equiv`, and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
+`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and the project's own checks. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make timing-checks`, `make sram-power`, and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
 
-The project needs these installed tools: the sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst` (which also says which tool runs each step), OpenROAD (pictures), KLayout with its Python module (GDS), Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and Debian's `rumur` for `make model`. `.ci/run` installs pytest and make.
+The project needs these installed tools: the sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst` (which also says which tool runs each step), OpenROAD (pictures), KLayout with its Python module (GDS), Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and Debian's `rumur` for `make model`. `.ci/run` installs pytest and make. OpenROAD also extracts the routed layouts (see `tools/README.rst`).
 
 `build/` is scratch and may be a link to a cache folder. Nothing in it is committed.
 
@@ -54,7 +61,8 @@ The project needs these installed tools: the sign-off command `signoff`, the syn
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, placement, clock, routing and view scripts per level, on a small Tcl library |
 | `tools/` | everything specific to the installed tools |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and their drivers |
+| `checks/` | make targets of the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, floorplan derivations, design review, test plan, model checking |
 | `runs/` | run table and run records |
