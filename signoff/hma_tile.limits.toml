@@ -71,3 +71,7 @@ max = 12
 [[goal]]
 figure = "bench_acc_macs_per_column_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze, 394.956 x 421.200 um
+max = 166356
