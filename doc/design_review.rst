@@ -23,8 +23,8 @@ Ordinary operation
    * - O2
      - A read and a write on lines of equal parity in one slice meet in one bank; the write slips a cycle and never recovers, so 32-word pairs give 10 flits in 11 cycles (0.91).
      - serious
-     - Two-line write buffer; a line that lost the bank is written in the next cycle the bank is free.
-     - ``+test=directed`` (O2 lines), ``+test=workload``
+     - A write buffer of one line; a line that lost the bank is written in the next cycle, because the read engine never takes one bank in two cycles running. The buffer had two lines at the RTL freeze. Its second place never loaded and was excluded from coverage (run coverage-1), and logic that no input reaches was then taken out: the scheduler model passes with one line (runs bank_burst, one_word_lines, free and free_safety) and fails without the READ head's own cycle (run line_with_head).
+     - ``+test=directed`` (O2 lines), ``+test=workload``, ``+test=random`` (lines parked and written from the buffer)
    * - O3
      - A write at word 1 of 128 words covers lines 0 to 32: 33 data flits, not 32.
      - minor

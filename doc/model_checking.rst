@@ -26,14 +26,14 @@ The model checks these properties in every state or step.
 Scheduler model
 ---------------
 
-A rule firing is one core cycle. Its two inputs are the flit that the router sends in that cycle (idle, a data flit of the open WRITE, or a new head) and whether the router frees a response buffer entry. The tile captures the flit in the port register, sorts it into a queue in the next cycle and returns one credit per cycle. Heads are stamped with an arrival counter. The read engine takes the head of the read-request queue when no older unfinished WRITE overlaps it and the transmit queue has room for the head and a line, queues the head and issues line 0 in that cycle, and then issues one line per cycle while there is room for it. Line data reach their transmit entry 2 cycles after issue. The write engine takes the head of the write-request queue when no older unfinished READ overlaps it and no older ACC is pending, and takes one data flit per cycle into the two-line write buffer. The oldest buffered line is written when the read issues no line to its bank in that cycle. The transmit port holds a READ_DATA head until its first line is in the queue.
+A rule firing is one core cycle. Its two inputs are the flit that the router sends in that cycle (idle, a data flit of the open WRITE, or a new head) and whether the router frees a response buffer entry. The tile captures the flit in the port register, sorts it into a queue in the next cycle and returns one credit per cycle. Heads are stamped with an arrival counter. The read engine takes the head of the read-request queue when no older unfinished WRITE overlaps it and the transmit queue has room for the head and a line. It queues the head in that cycle, as the RTL does, and issues line 0 in the next cycle and then one line per cycle while there is room for it. Line data reach their transmit entry 2 cycles after issue. The write engine takes the head of the write-request queue when no older unfinished READ overlaps it and no older ACC is pending, and takes one data flit per cycle. The write port writes one line per cycle whose bank the read leaves free, the oldest buffered line first and then the new line, which may pass a buffered line of the other bank. A new line that is not written waits in the write buffer of one line. The transmit port holds a READ_DATA head until its first line is in the queue.
 
 The model checks data (read at issue against the arrival-order memory), response order at the router, overflow of every queue and of the write buffer, that a stamp comparison always agrees with arrival order, that a READ_DATA has no gap while the tile holds a credit, that no producer is passed twice by the other while it waits for the transmit port, and that every request is eventually answered.
 
 Results
 -------
 
-All runs use one slice. The message model has 2 words of one word per line (so a READ or WRITE covers 1 or 2 lines), request queues of 2, a transmit queue of 3 and a router buffer of 2. The scheduler model has 3 words in 2 lines of 2 words (banks 0 and 1), receive queues of 2, a write buffer of 2, a transmit queue of 3, a router buffer of 2 and stamps of 3 bits that start at 6 so that they wrap within a run. Times are wall-clock for the verifier on 4 threads, on a machine shared with other jobs (load average 9 to 13), and generating and compiling the verifier adds about 10 s per run.
+All runs use one slice. The message model has 2 words of one word per line (so a READ or WRITE covers 1 or 2 lines), request queues of 2, a transmit queue of 3 and a router buffer of 2. The scheduler model has 3 words in 2 lines of 2 words (banks 0 and 1), receive queues of 2, a write buffer of 1, a transmit queue of 3, a router buffer of 2 and stamps of 3 bits that start at 6 so that they wrap within a run. Times are wall-clock for the verifier on 4 threads, on a machine shared with other jobs (load average 9 to 13), and generating and compiling the verifier adds about 10 s per run.
 
 .. list-table:: Passing runs
    :header-rows: 1
@@ -60,18 +60,22 @@ All runs use one slice. The message model has 2 words of one word per line (so a
      - 30 s
    * - scheduler free
      - 3 requests of any kind, liveness
-     - 264,123
-     - 5 s
+     - 290,853
+     - 6 s
    * - scheduler free_safety
      - 4 requests of any kind, without liveness
-     - 6,699,639
-     - 46 s
+     - 7,443,861
+     - 54 s
+   * - scheduler one_word_lines
+     - 3 requests of any kind, 4 words of one word per line (WRITEs of up to 3 lines), without liveness
+     - 2,192,741
+     - 21 s
    * - scheduler bank_burst
      - ACC, WRITE of 3 lines, 3 one-line READs in one bank, 6 words of one word per line, queues of 8, transmit queue of 8
-     - 788
-     - 1 s
+     - 751
+     - under 1 s
 
-The passing runs take 133 s for the message model and 52 s for the scheduler model. The failing runs below stop at their first error, within 20 s each, and ``make model`` takes about 6.5 minutes in all.
+The passing runs take 133 s for the message model and 81 s for the scheduler model. The failing runs below stop at their first error, within 20 s each, and ``make model`` takes about 8 minutes in all.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,9 +103,9 @@ Each counterexample below has a run in ``make model`` that turns its rule off an
      - error found
      - rule in force
      - scenario
-   * - scheduler write_no_stall
+   * - scheduler line_with_head
      - write buffer overflow
-     - the write engine takes no data flit in a cycle that starts with two lines in the write buffer
+     - a READ's head takes a cycle of its own, so the read engine never issues lines of one bank in consecutive cycles
      - ``model_write_buffer_burst.txt``
    * - scheduler fixed_priority
      - READ_DATA passed by WRITE_ACKs again and again
@@ -151,9 +155,11 @@ Each counterexample below has a run in ``make model`` that turns its rule off an
 Write buffer overflow
 ~~~~~~~~~~~~~~~~~~~~~
 
-The stated rule lets a line that lost its bank wait for the next free cycle of that bank, because every read response gives one. That holds while the read engine is throttled by transmit credits, but not when READs have queued up and the transmit queue has room for several responses. In the bank_burst sequence an ACC holds a three-line WRITE (banks 0, 1, 0) and three one-line READs of bank 0. When ACC_DONE is queued both engines start in the same cycle, the READs take bank 0 in three consecutive cycles, and the write engine's third line finds two lines already waiting. The run uses the real credit count (8) and buffer depth (2). In the free runs the transmit queue of 3 cannot hold two responses, which is why only the directed sequence shows it.
+The first version of the model issued a READ's line 0 in its head cycle, so one-line READs of one bank took that bank in consecutive cycles. In the bank_burst sequence an ACC holds a three-line WRITE (banks 0, 1, 0) and three one-line READs of bank 0. When ACC_DONE is queued both engines start in the same cycle, the READs take bank 0 in three consecutive cycles, and the write engine's third line finds two lines already waiting. That model was fixed with a write buffer of two lines and a write engine that took no data flit in a cycle that started with two lines buffered.
 
-We make the write engine take no data flit in a cycle that starts with two lines in the write buffer. That costs a receive cycle only when READs hold one bank for two cycles in a row, which the scratchpad mix never does (its 32-word reads alternate banks), so the link still moves one flit per cycle. The bank_burst run passes with this rule.
+The RTL gives a READ's head a slot of its own and issues line 0 in the next cycle, so its read engine never takes one bank in two cycles running, and the buffer's second place never loaded in the bench (coverage exclusion of run coverage-1). We brought the model's read engine to that timing and its write port to the RTL's order, in which a new line whose bank is free passes a buffered line of the other bank. With a buffer of one line and no stall, bank_burst, one_word_lines and the free runs pass. A buffered line that loses its bank was parked in the cycle before, so the next data line of its WRITE lies in the other bank and is written past it.
+
+The run line_with_head issues line 0 in the head cycle again (``HEAD_OWN_CYCLE`` = 0) on the bank_burst sequence, and the one-line buffer overflows within a second (151 to 307 states, as the threads' search order varies). The head's own cycle is therefore the rule that one line relies on. The RTL's write buffer was cut to one line after these runs (Faille-HMA design review, O2).
 
 Transmit arbitration
 ~~~~~~~~~~~~~~~~~~~~
@@ -213,7 +219,7 @@ Writing the models took these decisions, which the specification must state.
 - Stamps have 6 bits and are compared modulo 64, with the distance rule above.
 - A queue head is compared with every older request of the other stream, whether queued, running, or with lines in the write buffer. A READ is finished when its last line is issued, a WRITE when its last line has left the write buffer.
 - Start conditions are taken from the registered state of the cycle, so a WRITE that waits for a READ starts in the cycle after the READ's last line.
-- The write engine takes no data flit in a cycle that starts with two lines in the write buffer, and the buffer writes its oldest line first.
+- A READ's head takes a cycle of its own, and its line 0 issues in the next cycle. The write buffer holds one line, the write engine takes a data flit in every cycle it has one, and a new line whose bank is free is written past a buffered line of the other bank.
 - The read engine and single-flit responses take turns for the transmit queue at packet boundaries, and a READ_DATA starts when there is room for its head and first line.
 - An ACC's mode and shape are checked when it starts, after the barrier and once the core copy is loaded, not at decode. Its ERROR is therefore ordered like ACC_DONE.
 - An ACC that arrives while a WRITE still takes data flits ends that WRITE (short packet) and waits for it. An ACC starts only when every line of older READs has reached the transmit queue and every line of older WRITEs has left the write buffer, and it ends when ACC_DONE is queued.

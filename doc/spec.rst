@@ -103,7 +103,7 @@ Scratchpad mode
 
 The receive port register captures every flit straight from the pins. Head flits are sorted into a read-request queue and a write-request queue, each entry stamped with its arrival number, and write data flits into a write-data queue. One arrival-ordered queue was rejected, because a read waiting for the read engine would block every write behind it (0.8 flit per cycle on a read, read, write, write mix).
 
-One read and one write run at once, each from the head of its queue. A read issues one line per cycle, and only when the transmit queue has room reserved for that line and its response head. When a read and a write need the same bank of one slice in one cycle, the read goes first, and the write's line waits in a two-line write buffer until the next cycle in which the bank is free. Every read response gives such a cycle (its head flit), so one conflict costs no link cycle.
+One read and one write run at once, each from the head of its queue. A read issues one line per cycle, and only when the transmit queue has room reserved for that line and its response head. When a read and a write need the same bank of one slice in one cycle, the read goes first, and the write's line waits in a one-line write buffer. The read engine never issues two lines of one bank in consecutive cycles, because a READ's lines alternate banks and its head slot separates them from the previous READ's lines. A line that waits for its bank is therefore written in the next cycle, and one conflict costs no link cycle.
 
 The crossbar broadcasts a 256-bit write line with its bank, row and word mask to all six slices, and only the addressed slice's valid is set. Read data return through a hub register. The hub is a strip along the west edge, so the buses fan out vertically inside the strip and run east over the west slice column at their row's height.
 
@@ -158,7 +158,7 @@ The receiver returns 8 credits, so the router can hold 8 flits in flight. Each r
    * - write responses
      - 4
    * - write buffer
-     - 2 lines
+     - 1 line
    * - transmit queue
      - 13 flits (9 for the read pipeline from issue to the hub return register, 4 for the credit round trip)
 
@@ -172,7 +172,8 @@ These rules were settled by the protocol and scheduler models (Faille-HMA protoc
 - Arrival order is kept as wait bits written when a request is queued, one bit for every older request of the other stream, queued or running. A request with a set bit whose range overlaps its own waits. There is no stamp counter to wrap. Overlap is checked by whole lines, which can only make a request wait longer.
 - A READ is finished when its last line has been issued, and a WRITE when its last line has left the write buffer.
 - Every response flit takes one slot of an 8-stage pipeline that runs in step with the slice read latency, in issue order, and reserves one transmit entry. The read engine and the single-flit responses take turns at packet boundaries, so neither stream starves the other.
-- The write engine takes no data flit in a cycle that starts with two lines in the write buffer.
+- The write port writes one line per cycle. The buffered line goes first if the read line leaves its bank free, otherwise the new data line if its bank is free, and otherwise the new line waits in the buffer.
+- The write engine takes a data flit in every cycle it has one, with no stall for the write buffer. A buffered line that loses its bank was parked in the cycle before, so the next data line of its WRITE lies in the other bank and is written past it. The scheduler model checks this with a one-line buffer (Faille-HMA protocol model checking).
 - The receive path never stalls. Unknown opcodes go into the read-request queue. Credits of flits dropped during an ACC run are held until the run ends.
 - ACC starts only when the slot pipeline and the write responses are empty, the write buffer is empty and the core copy is loaded. Mode and shape are checked then, so an ERROR for an ACC is ordered like its ACC_DONE. An ACC that arrives inside an open WRITE ends it as short and waits for it.
 - Error causes are checked in the order opcode, length, range, short packet. A WRITE's ERROR, short packet included, is ordered with its WRITE_ACKs.

@@ -123,15 +123,13 @@ Before the ACC behind a full transmit queue (``acc``) and the wait states of ano
      - reached by the wait states of another slave (``registers``)
    * - ``hma_scheduler``, an ACC response that waits for transmit room
      - reached by the ACC behind a full transmit queue (``acc``)
-   * - ``hma_scheduler``, the second place of the write buffer written on its own
-     - excluded, no input reaches it
    * - ``hma_conv_ctrl``, the default item of the phase case
      - excluded, no input reaches it
 
-Both exclusions stand in the sign-off configuration with their reasons.
+The exclusion stands in the sign-off configuration with its reason.
 
 - The phase register of ``hma_conv_ctrl`` only ever takes its five state codes, so the default item of its case is never taken. The exclusion's text also matches the empty default of the loop case, which every run reaches, so that point leaves the count too.
-- The second place of the write buffer never loads. It would load only when the first place loses its bank to a read line and the next data line meets that bank as well. A first place that loses its bank was loaded in the cycle before with the line just ahead, which lies in the other bank, because the lines of a WRITE are consecutive and the read engine never issues two lines of one bank in consecutive cycles (the lines of a READ alternate banks, and each READ's head slot separates its lines from those of the previous READ). The rule that the write engine takes no data flit with two lines buffered is therefore never exercised either. The remark in the interface document (Faille-HMA interface, Throughput) that reads which waited behind an ACC can take one bank in three consecutive cycles holds for the protocol model, whose one-line READs issue back to back, but not for the RTL.
+- The write buffer holds one line, and its points are all reached. A line is parked and then written from the buffer in ``directed`` (the O2 lines), both ``random`` runs, ``backpressure``, ``reset_core`` and ``reset_fabric``. The scratchpad mix of ``workload`` parks none. The buffer's second place, excluded in run coverage-1, has since been taken out of the RTL.
 
 Not covered here
 ----------------

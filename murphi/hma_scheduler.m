@@ -6,7 +6,7 @@ const
   NRANGES: MAX_LEN * WORDS - MAX_LEN * (MAX_LEN - 1) / 2;
   NREQ: 3;
   QUEUE_DEPTH: 2;                 -- receive credits, depth of each receive queue
-  WBUF_DEPTH: 2;
+  WBUF_DEPTH: 1;
   TXQ_DEPTH: 3;
   READ_LATENCY: 2;                -- line issue to data in the transmit queue
   ROUTER_DEPTH: 2;                -- router response buffer, credits held by the tile
@@ -18,7 +18,7 @@ const
   -- rule variants, 1 is the rule set in force
   OVERLAP_ALL_OLDER: 1;           -- 0: a request checks only the running one of the other stream
   STAMP_MODULAR: 1;               -- 0: plain compare of stamp values
-  WRITE_STALL_FULL: 1;            -- 0: the write engine pops data whatever the buffer holds
+  HEAD_OWN_CYCLE: 1;              -- 0: a READ issues line 0 in its head cycle
   TX_ROUND_ROBIN: 1;              -- 0: fixed priority, read engine first, among ready producers
   OVERTAKE_LIMIT: 1;
 
@@ -183,7 +183,7 @@ begin
 end;
 
 -- DIRECTED SEQUENCES
--- 1: ACC, WRITE 0..2, then READ 4 three times (reads hold bank 0 in consecutive cycles after the run)
+-- 1: ACC, WRITE 0..2, then READ 4 three times (one-line reads of bank 0 back to back after the run)
 
 function script_input(i: id_t): input_t;
 begin
@@ -456,6 +456,7 @@ var
   grant: producer_t;
   popped: boolean;
   wr_start: boolean;
+  written: boolean;
   line: wline_t;
   k: 0..2 * NRANGES;
   i: id_t;
@@ -475,8 +476,9 @@ begin
   if tx_credits > 0 then
     if txq_n > 0 then
       if txq[0].kind = SLOT_HEAD then
-        assert txq_n > 1 "read head queued without its first line";
-        if txq[1].age = 0 then transmit(); end;
+        if txq_n > 1 then
+          if txq[1].age = 0 then transmit(); end;
+        end;
       elsif txq[0].age = 0 then
         transmit();
       else
@@ -570,13 +572,19 @@ begin
         idq_pop(readq);
         credits_owed := credits_owed + 1;
         tx_push(SLOT_HEAD, h, 0);
-        read_line(h, 0);
-        bank_read := bank_of(h, 0);
-        tx_push(SLOT_LINE, h, READ_LATENCY);
-        if line_count(h) > 1 then
+        if HEAD_OWN_CYCLE = 1 then
           rd_mode := RD_LINES;
           rd_id := h;
-          rd_next := 1;
+          rd_next := 0;
+        else
+          read_line(h, 0);
+          bank_read := bank_of(h, 0);
+          tx_push(SLOT_LINE, h, READ_LATENCY);
+          if line_count(h) > 1 then
+            rd_mode := RD_LINES;
+            rd_id := h;
+            rd_next := 1;
+          end;
         end;
       end;
     end;
@@ -610,39 +618,40 @@ begin
   end;
   popped := false;
   if !isundefined(wr_id) & !wr_ack & dataq.n > 0 then
-    if WRITE_STALL_FULL = 0 | wbuf_n < WBUF_DEPTH then
-      assert dataq.e[0] = wr_id "write data queue out of step with the write engine";
-      idq_pop(dataq);
-      credits_owed := credits_owed + 1;
-      line.id := wr_id;
-      line.index := wr_popped;
-      popped := true;
-      wr_popped := wr_popped + 1;
-      if wr_popped = line_count(wr_id) then wr_ack := true; end;
-    end;
+    assert dataq.e[0] = wr_id "write data queue out of step with the write engine";
+    idq_pop(dataq);
+    credits_owed := credits_owed + 1;
+    line.id := wr_id;
+    line.index := wr_popped;
+    popped := true;
+    wr_popped := wr_popped + 1;
+    if wr_popped = line_count(wr_id) then wr_ack := true; end;
   end;
 
-  -- WRITE PORT, the read has the bank
-  if wbuf_n > 0 then
-    if bank_of(wbuf[0].id, wbuf[0].index) != bank_read then
-      write_line(wbuf[0]);
-      for b: 0..WBUF_DEPTH-1 do
-        if b + 1 < wbuf_n then wbuf[b] := wbuf[b + 1]; end;
+  -- WRITE PORT
+  -- One line per cycle and the read has the bank. The oldest buffered line whose bank
+  -- is free goes first, then the new line, which passes buffered lines of the other bank.
+  written := false;
+  for b: 0..WBUF_DEPTH-1 do
+    if !written & b < wbuf_n then
+      if bank_of(wbuf[b].id, wbuf[b].index) != bank_read then
+        write_line(wbuf[b]);
+        for c: 0..WBUF_DEPTH-1 do
+          if c >= b & c + 1 < wbuf_n then wbuf[c] := wbuf[c + 1]; end;
+        end;
+        wbuf_n := wbuf_n - 1;
+        undefine wbuf[wbuf_n];
+        written := true;
       end;
-      wbuf_n := wbuf_n - 1;
-      undefine wbuf[wbuf_n];
     end;
-    if popped then
+  end;
+  if popped then
+    if !written & bank_of(line.id, line.index) != bank_read then
+      write_line(line);
+    else
       assert wbuf_n < WBUF_DEPTH "write buffer overflow";
       wbuf[wbuf_n] := line;
       wbuf_n := wbuf_n + 1;
-    end;
-  elsif popped then
-    if bank_of(line.id, line.index) != bank_read then
-      write_line(line);
-    else
-      wbuf[0] := line;
-      wbuf_n := 1;
     end;
   end;
 

@@ -67,15 +67,20 @@ scheduler-free_safety.model := hma_scheduler
 scheduler-free_safety.set := NREQ=4 CHECK_LIVENESS=0
 scheduler-free_safety.expect := pass
 
+MODEL_RUNS += scheduler-one_word_lines
+scheduler-one_word_lines.model := hma_scheduler
+scheduler-one_word_lines.set := NREQ=3 WORDS=4 LINE_WORDS=1 MAX_LEN=3 CHECK_LIVENESS=0
+scheduler-one_word_lines.expect := pass
+
 MODEL_RUNS += scheduler-bank_burst
 scheduler-bank_burst.model := hma_scheduler
 scheduler-bank_burst.set := SCRIPT=1 WORDS=6 LINE_WORDS=1 MAX_LEN=3 NREQ=5 TXQ_DEPTH=8 QUEUE_DEPTH=8 ACC_CYCLES=8
 scheduler-bank_burst.expect := pass
 
-MODEL_RUNS += scheduler-write_no_stall
-scheduler-write_no_stall.model := hma_scheduler
-scheduler-write_no_stall.set := $(scheduler-bank_burst.set) WRITE_STALL_FULL=0
-scheduler-write_no_stall.expect := write buffer overflow
+MODEL_RUNS += scheduler-line_with_head
+scheduler-line_with_head.model := hma_scheduler
+scheduler-line_with_head.set := $(scheduler-bank_burst.set) HEAD_OWN_CYCLE=0
+scheduler-line_with_head.expect := write buffer overflow
 
 MODEL_RUNS += scheduler-overlap_running_only
 scheduler-overlap_running_only.model := hma_scheduler

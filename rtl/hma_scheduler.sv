@@ -333,9 +333,7 @@ module hma_scheduler
   assign wr_start = (wr_state == WR_IDLE) & wq_head_valid & ~wr_blocked & reply_room;
   assign wq_pop = wr_start;
 
-  logic [1:0] buffered;
-
-  assign take = ((wr_state == WR_DATA) | (wr_start & wq_head_good)) & dq_head_valid & (buffered != 2'd2);
+  assign take = ((wr_state == WR_DATA) | (wr_start & wq_head_good)) & dq_head_valid;
   assign take_line = take & ~dq_head_marker;
   assign data_end = take & (dq_head_marker | dq_head_short | dq_head_last);
   assign dq_pop = take;
@@ -400,20 +398,21 @@ module hma_scheduler
   assign wr_cause = 3'(CAUSE_SHORT);
 
   // WRITE BUFFER AND WRITE PORT
-  // A line that meets the read line's bank waits here. The read never takes one
-  // bank in two cycles running, so a waiting line goes out in the next cycle.
+  // A line that meets the read line's bank, or finds the port taken, waits in the one
+  // place. The read never takes one bank in two cycles running, so a waiting line that
+  // loses its bank was parked the cycle before, and the next data line, in the other
+  // bank, is written past it. The write engine therefore needs no stall for the place.
   logic                 line_go;                     // the read engine issues a line
   logic [11:0]          rd_line;                     // slice, row, bank of the next read line
-  logic [1:0]           buf_valid;
-  logic [11:0]          buf_line [2];
-  logic [LANES-1:0]     buf_mask [2];
-  logic [PAYLOAD_W-1:0] buf_data [2];
+  logic                 buf_valid;
+  logic [11:0]          buf_line;
+  logic [LANES-1:0]     buf_mask;
+  logic [PAYLOAD_W-1:0] buf_data;
   logic [11:0]          new_line;
-  logic [1:0]           buf_write;
+  logic                 buf_write;
   logic                 new_write;
   logic                 new_park;
-  logic [1:0]           buf_free;                    // place the next parked line goes to
-  logic [1:0]           buf_load;
+  logic                 buf_free;
 
   assign new_line = {dq_head_slice, dq_head_row, dq_head_bank};
 
@@ -422,47 +421,36 @@ module hma_scheduler
   endfunction
 
   always_comb begin
-    buf_write[0] = buf_valid[0] & ~(line_go & same_bank(buf_line[0], rd_line));
-    buf_write[1] = buf_valid[1] & ~(line_go & same_bank(buf_line[1], rd_line)) & ~buf_write[0];
-    new_write = take_line & ~(line_go & same_bank(new_line, rd_line)) & ~|buf_write;
+    buf_write = buf_valid & ~(line_go & same_bank(buf_line, rd_line));
+    new_write = take_line & ~(line_go & same_bank(new_line, rd_line)) & ~buf_write;
     new_park = take_line & ~new_write;
-    buf_free[0] = ~buf_valid[0] | buf_write[0];
-    buf_free[1] = ~buf_free[0] & ~buf_valid[1];
-    buf_load = buf_free & {2{new_park}};
+    buf_free = ~buf_valid | buf_write;
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      buf_valid <= '0;
+      buf_valid <= 1'b0;
     end else begin
-      buf_valid <= (buf_valid & ~buf_write) | buf_load;
+      buf_valid <= (buf_valid & ~buf_write) | new_park;
     end
   end
 
   // A free place takes the data queue's head in every cycle, and becomes valid only
   // when that line is parked, so the wide enable does not wait for the bank check.
   always_ff @(posedge clk_core) begin
-    for (int b = 0; b < 2; b++) begin
-      if (buf_free[b]) begin
-        buf_line[b] <= new_line;
-        buf_mask[b] <= dq_head_mask;
-        buf_data[b] <= dq_head_data;
-      end
+    if (buf_free) begin
+      buf_line <= new_line;
+      buf_mask <= dq_head_mask;
+      buf_data <= dq_head_data;
     end
   end
 
-  assign buffered = 2'(buf_valid[0]) + 2'(buf_valid[1]);
-
   always_comb begin
-    wr_valid = |buf_write | new_write;
-    if (buf_write[0]) begin
-      {wr_slice, wr_row, wr_bank} = buf_line[0];
-      wr_mask = buf_mask[0];
-      wr_data = buf_data[0];
-    end else if (buf_write[1]) begin
-      {wr_slice, wr_row, wr_bank} = buf_line[1];
-      wr_mask = buf_mask[1];
-      wr_data = buf_data[1];
+    wr_valid = buf_write | new_write;
+    if (buf_write) begin
+      {wr_slice, wr_row, wr_bank} = buf_line;
+      wr_mask = buf_mask;
+      wr_data = buf_data;
     end else begin
       {wr_slice, wr_row, wr_bank} = new_line;
       wr_mask = dq_head_mask;
@@ -471,7 +459,7 @@ module hma_scheduler
   end
 
   // A write is complete when its last line has left the buffer
-  assign wr_complete = (wr_state == WR_DRAIN) & ((buf_valid & ~buf_write) == '0);
+  assign wr_complete = (wr_state == WR_DRAIN) & ~(buf_valid & ~buf_write);
 
   // READ ENGINE AND SLOT ARBITER
   // One response flit enters the slot pipeline per cycle. A READ_DATA response takes
@@ -498,7 +486,7 @@ module hma_scheduler
   assign acc_ready = (rd_state == RD_IDLE) & rq_head_valid & ~rd_blocked & rq_head_acc
                    & loaded & ~xbar_busy & ~reply_waiting;
   assign read_want = rd_ready | (rd_state == RD_ACC_REPLY);
-  assign direct_reply = (wr_state == WR_DRAIN) & (buffered != 2'd2) & ~reply_waiting;
+  assign direct_reply = (wr_state == WR_DRAIN) & ~reply_waiting;
   assign write_want = reply_waiting | direct_reply;
 
   assign line_go = (rd_state == RD_LINES) & tx_room;

@@ -85,11 +85,6 @@ module = "hma_conv_ctrl"
 text = ["default: begin"]
 reason = "phase only ever takes IDLE, PREP, LOAD, MAC or DRAIN, from reset and from its own case, so the default item of the phase case is never taken. The text also matches the empty default of the loop case, which IDLE and DRAIN reach in every run."
 
-[[coverage.exclude]]
-module = "hma_scheduler"
-text = ["end else if (buf_write[1]) begin"]
-reason = "The second place of the write buffer never loads. It loads only when the first place loses its bank to a read line and the next data line meets that bank as well. A first place that loses its bank was loaded in the cycle before with the line just ahead, which lies in the other bank, because the lines of a WRITE are consecutive and the read engine never issues two lines of one bank in consecutive cycles (the lines of a READ alternate banks, and each READ head slot separates its lines from those of the previous READ)."
-
 # CLOCK AND RESET CROSSINGS
 # clk_core and clk_fabric are asynchronous, and both reset pins are
 # asynchronous to both clocks.

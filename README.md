@@ -8,7 +8,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 **Status: not signed off.** Both levels are built to GDS by the make flow, and the sign-off command has run in full, in both modes, at both levels. The slice signs off (SIGNOFF PASS, run slice-final-1, and again on the same layout in run slice-final-2). The tile ends SIGNOFF OPEN (run tile-final-3, on the layout of run tile-final-2): 28 checks pass, and the drop analysis is open. The first full run on this layout (tile-final-2) failed `levels` alone, because the slice's report was older than the tile's RTL change. The slice's sign-off then ran again on the same layout (slice-final-2). That analysis reads 6.88% on VDD and 7.25% on VSS against 2% at the slice centres, because it charges each hardened slice's whole current at one node at the slice's centre. It stands open in `signoff/pending` with a reason that starts with 'tool:'. The project's own check on the sign-off's voltage files stands in for the tile's own cells (1.37% and 1.73%, `make tile-ir`). The place-and-route tool's own drop analysis of the same layout, bumps and charges reads 1.43% on VDD and 1.95% on VSS with the slices whole, and 1.55% and 1.97% with each slice cut into 4 x 8 parts (`make tile-drop-estimate`, an estimate that judges nothing). Open items stand in `signoff/pending`, and every figure below names the run that made it (records in `runs/`).
 
-**RTL freeze.** The RTL is frozen at commit 5846193. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. One change has been made since: the tile's RTL wires the slices' scan chains from `scan_in` through the six slices to `scan_out`, because the sign-off's equivalence of run tile-final-1 found 48 slice scan inputs that the RTL tied to 0 and the layout stitched into the tile's chains (`rtl/hma_tile.sv` alone; the slice's RTL and netlist are unchanged). The outlines that the freeze fixes are derived in `doc/spec.rst` (Floorplan): the slice is 175.932 x 128.250 um (22,563 um²) and the tile 394.956 x 421.200 um (166,355 um²).
+**RTL freeze.** The RTL is frozen at commit 5846193. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since. The tile's RTL wires the slices' scan chains from `scan_in` through the six slices to `scan_out`, because the sign-off's equivalence of run tile-final-1 found 48 slice scan inputs that the RTL tied to 0 and the layout stitched into the tile's chains (`rtl/hma_tile.sv` alone; the slice's RTL and netlist are unchanged). The scheduler's write buffer went from two places to one, because its second place never loaded (it was excluded from coverage in run coverage-1) and the scheduler model passes with one place (design review O2). The outlines that the freeze fixes are derived in `doc/spec.rst` (Floorplan): the slice is 175.932 x 128.250 um (22,563 um²) and the tile 394.956 x 421.200 um (166,355 um²).
 
 ## Targets
 
