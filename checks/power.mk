@@ -1,15 +1,29 @@
 # SRAM EVERY-CYCLE POWER
 # From the platform's view, at the core period, against the per-SRAM budget.
+# The clock tables are read at the 60 ps clock slew limit, the slowest edge
+# that a legal tree gives the SRAM clock pin.
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+SRAM_ARGS := --period-ns 0.714 --clock-slew-ns 0.060
 
 .PHONY: sram-power sram-power-fault
 sram-power:
-	python3 scripts/sram_power.py --lib $(SRAM_LIB) --period-ns 0.714 --limit-mw 3
+	python3 scripts/sram_power.py --lib $(SRAM_LIB) $(SRAM_ARGS) --limit-mw 3
 
 # A budget of 5 mW passes the view's figure, and one of 2 mW fails with it.
+# A copy whose clock energy rises from 1 pJ per edge at 9 ps to 3 pJ at 227 ps
+# passes 3 mW at 9 ps (2.930 mW) and fails it at 60 ps (4.241 mW). A copy with
+# one clock value for two slews, and a missing view, fail.
+SRAM_FAULT := build/checks/sram-power-fault
 sram-power-fault:
-	python3 scripts/sram_power.py --lib $(SRAM_LIB) --period-ns 0.714 --limit-mw 5
-	! python3 scripts/sram_power.py --lib $(SRAM_LIB) --period-ns 0.714 --limit-mw 2
+	@mkdir -p $(SRAM_FAULT)
+	sed 's/"1.345, 1.345"/"1.000, 3.000"/' $(SRAM_LIB) > $(SRAM_FAULT)/sloped.lib
+	sed 's/"1.345, 1.345"/"1.345"/' $(SRAM_LIB) > $(SRAM_FAULT)/short.lib
+	python3 scripts/sram_power.py --lib $(SRAM_LIB) $(SRAM_ARGS) --limit-mw 5
+	! python3 scripts/sram_power.py --lib $(SRAM_LIB) $(SRAM_ARGS) --limit-mw 2
+	python3 scripts/sram_power.py --lib $(SRAM_FAULT)/sloped.lib --period-ns 0.714 --clock-slew-ns 0.009 --limit-mw 3
+	! python3 scripts/sram_power.py --lib $(SRAM_FAULT)/sloped.lib $(SRAM_ARGS) --limit-mw 3
+	! python3 scripts/sram_power.py --lib $(SRAM_FAULT)/short.lib $(SRAM_ARGS) --limit-mw 5
+	! python3 scripts/sram_power.py --lib $(SRAM_FAULT)/missing.lib $(SRAM_ARGS) --limit-mw 5
 
 # TILE DROP AT THE TILE'S OWN CELLS
 # From the voltage files of the tile's sign-off run; the sign-off charges

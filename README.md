@@ -33,7 +33,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 | scan | every chain shifts; mesh outputs low in test mode | 8 slice and 9 tile chains shift 320 bits each; mesh_tx_valid and mesh_rx_credit stay 0 | tile-final-2 |
 | reset | no control output unknown after reset | 5 of 5 known, netlist and RTL, from X | tile-final-2 |
 
-The SRAM miss comes from the platform view, which charges 1.345 pJ on each clock edge (design review B5).
+The SRAM miss comes from the platform view (design review B5). Its clock pin `clk` charges 1.345 pJ in both its `rise_power` and `fall_power` tables, which is 3.77 mW at 714 ps, and the scalar `cell_leakage_power` adds 0.129 mW. Both tables are indexed by `input_transition_time` but hold the same value from 9 to 227 ps, so the clock slew at the SRAMs (31 to 35 ps at TT in run slice-final-2) does not change the figure, and a sharper edge within the 60 ps limit saves nothing. No power table of the view is indexed by output load. No change to the layout or the clock tree moves the figure. `make sram-power` prints every power table of the view and the slew at which it reads the clock tables (run sram-view).
 
 ## Building and testing
 
