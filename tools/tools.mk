@@ -25,16 +25,8 @@ prove_equal = $(EQUIV) --config $(1)
 
 TOOL_VERSIONS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
 
-# DROP ESTIMATE OF THE TILE
-# The place-and-route tool's drop analysis of the final tile with the last
-# tile sign-off run's cell power, each slice whole and cut into 4 x 8 parts.
-DROP_ESTIMATE := build/hma_tile/drop_estimate
-.PHONY: tile-drop-estimate
-tile-drop-estimate: build/hma_tile/final.odb
-	@mkdir -p $(DROP_ESTIMATE)
-	@test -s build/signoff/hma_tile/power/instances.tsv || { echo "no power/instances.tsv in build/signoff/hma_tile: run the tile's sign-off first"; exit 1; }
-	@for net in VDD VSS; do for parts in "1 1" "4 8"; do set -- $$parts; \
-	  NET=$$net PX=$$1 PY=$$2 POWER_TSV=build/signoff/hma_tile/power/instances.tsv OUT=$(DROP_ESTIMATE) \
-	    $(PNR) -exit tools/drop_estimate.tcl > $(DROP_ESTIMATE)/$$net.$${1}x$$2.log 2>&1 || { tail -20 $(DROP_ESTIMATE)/$$net.$${1}x$$2.log; exit 1; }; \
-	  echo "$$net, slices in $${1} x $$2 parts: $$(grep -h 'Percentage drop' $(DROP_ESTIMATE)/$$net.$${1}x$$2.log)"; \
-	done; done
+# DROP AT THE SLICE PINS
+# $(call drop_at_parts,ODB,NET,PARTS,CELL_POWER,BUMPS,OUT_DIR)
+DROP_THREADS ?= 4
+drop_at_parts = ODB=$(1) NET=$(2) PARTS=$(3) POWER_TSV=$(4) BUMPS=$(5) OUT=$(6) THREADS=$(DROP_THREADS) \
+  $(PNR) -exit tools/drop_standin.tcl
