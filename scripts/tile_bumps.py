@@ -85,7 +85,8 @@ def _stripe(words, units):
 
 
 def bumps(die):
-    """Bump centres on a checkerboard of 20 um steps, centred on the die.
+    """Bump centres on a checkerboard of 20 um steps, centred on the die, in
+    an even number of columns.
 
     Of the two phases of the checkerboard, the one that gives the rail with
     fewer bumps the most is taken.
@@ -93,6 +94,9 @@ def bumps(die):
     x_low, y_low, x_high, y_high = die
     step = BUMP_PITCH / 2
     columns = int((x_high - x_low - PAD) // step) + 1
+    # An even count gives each rail one of the two edge columns. With an odd
+    # one, VDD took both and the hub along the west edge had no VSS bump.
+    columns += columns % 2
     rows = int((y_high - y_low - PAD) // step) + 1
     x0 = x_low + (x_high - x_low - (columns - 1) * step) / 2
     y0 = y_low + (y_high - y_low - (rows - 1) * step) / 2

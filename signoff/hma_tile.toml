@@ -41,10 +41,10 @@ reason = "no register field reaches above bit 24 and these bits of the ID code a
 
 # DROP ANALYSIS
 # The SRAMs stand inside the slices, so each slice is charged its own
-# sign-off power (59.3 mW, run slice-final-1) and its eight SRAMs' every-cycle
-# power on top (8 x 3.9 mW), as the slice's own drop analysis charges them.
+# sign-off power, which holds its eight SRAMs at their every-cycle power
+# (59.3 mW, run slice-final-2).
 [power]
-macro_mw.hma_slice = 90.5
+macro_mw.hma_slice = 59.3
 
 [[mode]]
 name = "func"
