@@ -139,13 +139,14 @@ include flow/hma_tile/tile.mk
 include checks/sim.mk
 include checks/timing.mk
 include checks/power.mk
+include eco/eco.mk
 
 # SIGN-OFF, outside CI
 # Both levels from their sources to GDS, the sign-off command at the slice
 # and then at the tile, whose levels check reads the slice's run, and the
 # project's own checks on the same layouts. A listed miss still fails here.
 .PHONY: signoff checks
-checks: simcheck timing-checks sram-power tile-ir
+checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
 signoff: gds
 	signoff run signoff/hma_slice.toml -j 4
 	signoff run signoff/hma_tile.toml -j 4

@@ -355,7 +355,15 @@ LVT is unrestricted and SLVT is limited to 32% of the instances of each level. S
 Kit update and ECO
 ------------------
 
-After sign-off freeze, a script applies the kit update to a copy of the kit at build time. It bans every SLVT cell at minimum drive, all SLVT sequential cells and four-input AOI and OAI gates in every Vt, and raises M1 to M5 wire capacitance per unit length by 12% in the RC rules. The ECO works on the frozen databases: it swaps banned cells for allowed ones of the same function, re-maps banned AOI and OAI gates into allowed cells, and repairs timing under the new capacitance. Outline, slice pins, macro placement, power grid and clock entry stay unchanged.
+After sign-off freeze, a script applies the kit update to a copy of the kit at build time (``make kit-update``). The update bans these cells:
+
+- every SLVT cell at the minimum drive strength of its function,
+- every SLVT sequential cell (flip-flops, latches and clock-gating cells),
+- every four-input AOI and OAI cell in every Vt.
+
+The script reads a function as a family of cells of one Vt whose names share the stem before the drive strength and whose Liberty functions agree (BUFx2 to BUFx24 is one family, the HB delay cells another), so BUFx2 is the minimum drive of the SLVT buffers. A four-input AOI or OAI is found from its Liberty function (AOI22, AOI211, AOI31, OAI22, OAI211, OAI31), which leaves NAND4, NOR4, A2O1A1I and O2A1O1I allowed. In the kit this bans 94 SLVT cells at minimum drive, 33 SLVT sequential cells and 13 four-input AOI and OAI cells in each Vt, 150 cells in all.
+
+It also raises the wire capacitance per unit length on M1 to M5 by 12% wherever the kit carries it, that is in the flow's layer RC, in the extraction rules that sign-off reads, and in the technology LEF if that holds capacitance. The ECO works on the frozen databases: it swaps banned cells for allowed ones of the same function, re-maps banned AOI and OAI gates into allowed cells, and repairs timing under the new capacitance. Outline, slice pins, macro placement, power grid and clock entry stay unchanged. After the ECO no banned cell may remain in the final layout of either level (``make banned-cells``).
 
 Verification
 ------------
