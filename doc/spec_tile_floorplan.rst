@@ -181,6 +181,13 @@ With 1.0 um straps the rest of the path, estimated in the same way, is:
 
 Static drop is judged by the sign-off drop analysis on the routed tile with the listed bump sources. The SRAMs stand inside the slices, so each slice is charged its own sign-off power and its eight SRAMs' every-cycle power (90.5 mW). On the final tile (run tile-final-2) the tile's own cells see at most 1.37% on VDD and 1.73% on VSS against the tile's 2%. The analysis charges each slice at one node at its centre, joined to the slice's M5 pin straps at that height, so the slice's whole current runs along 0.12 um straps to it, and the slice centres read 5.5 to 7.2%. That figure is open with a 'tool:' reason in the pending list; the drop at the slice pins with each slice's current spread over its straps has not been measured.
 
+Mesh port registers
+-------------------
+
+Every register that drives a mesh output, or takes a mesh input, through buffers and inverters alone is set beside its pin, 1.5 um in from the core's west edge, before the chains are stitched. It is held there through timing-driven placement and then legalized with the rest (564 registers). The placer had drawn the transmit registers up to 120 um from their pins towards the queue logic that feeds them, and the wire to the pin cost ``mesh_tx_flit[38]`` 4.4 ps of setup at SS in flat timing (run tile-final-3).
+
+Flat timing counts the mesh budgets from the mean arrival of every core register, the slices' included, through a reference pin in a slice that shares only the trunk with the tile's port registers. Against the tile's own timing, whose reference is one of its own registers, that cost the mesh outputs 48 ps of setup at SS and the mesh inputs 9 ps of hold at FF (run tile-final-3). The flow's repairs therefore read the tile's constraints with 60 ps of setup and 20 ps of hold added on every mesh port (``flow/hma_tile/repair.sdc``). Sign-off and flat timing keep the specification's 290 ps budgets.
+
 Scan chains
 -----------
 

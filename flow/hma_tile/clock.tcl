@@ -200,7 +200,7 @@ foreach inst [$block getInsts] {
 # PORT BUDGETS
 # The budgets follow the tree's mean arrival once it is built.
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $repair_sdc
 unset_case_analysis [get_ports scan_en]
 
 # REPAIR

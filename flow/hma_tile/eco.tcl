@@ -28,5 +28,6 @@ proc extracted_lateness {index} {
 set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "final"}]
 set corners {slow typical fast}
+set sdc $repair_sdc
 run_eco $from $corners 10 0 scan_en balance_slices
 save_stage $to

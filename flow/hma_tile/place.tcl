@@ -1,6 +1,7 @@
 source flow/hma_tile/setup.tcl
 
 load_stage floorplan
+read_sdc $repair_sdc
 
 # The flow times scan_en as data, so that it gets a buffer tree and the shift
 # paths get the same hold repair as the functional ones. test_mode keeps its
@@ -13,6 +14,57 @@ unset_case_analysis [get_ports scan_en]
 # For wire length alone, to give the flops their places for the chains.
 set density 0.70
 global_placement -density $density
+
+# MESH PORT REGISTERS
+# The placer drew the transmit registers up to 120 um from their pins, next
+# to the queue logic that feeds them, and the wire to the pin then cost the
+# mesh outputs their margin in flat timing (run tile-final-3). Every register
+# that drives a mesh output, or takes a mesh input, through buffers and
+# inverters alone is set beside its pin before the chains are stitched, held
+# there through timing-driven placement and legalized with the rest.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  while {$net ne "NULL"} {
+    if {$input} {
+      set loads [$net getITerms]
+      if {[llength $loads] != 1} {
+        return ""
+      }
+      set inst [[lindex $loads 0] getInst]
+    } else {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [iterm_net $inst [expr {$input ? "Y" : "A"}]]
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_register_x [expr {[[$block getCoreArea] xMin] + round(1.5 * $dbu)}]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match mesh_* [$bterm getName]]} continue
+  set register [port_register $bterm]
+  if {$register eq ""} continue
+  set box [$bterm getBBox]
+  $register setLocation $port_register_x [expr {([$box yMin] + [$box yMax]) / 2}]
+  $register setPlacementStatus FIRM
+  lappend port_registers $register
+}
+puts "place: [llength $port_registers] mesh port registers set beside their pins"
 
 # SCAN CHAINS
 # The RTL runs chain k from scan_in[k] through chain k of every slice, from
@@ -101,6 +153,9 @@ global_connect
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
 
 # REPAIR
 estimate_parasitics -placement

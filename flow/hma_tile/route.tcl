@@ -52,7 +52,7 @@ proc bracketed_lateness {index} {
   expr {($placed + $routed) / 2}
 }
 delay_slices BUFx4f_ASAP7_75t_L 16.0 bracketed_lateness
-read_sdc $sdc
+read_sdc $repair_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 

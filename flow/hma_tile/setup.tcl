@@ -1,6 +1,7 @@
 set level hma_tile
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set sdc constraints/hma_tile.func.sdc
+set repair_sdc flow/hma_tile/repair.sdc
 set clock_wire_layer M5
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -9,6 +9,9 @@ SLICE_VIEWS := build/hma_slice/views
 
 $(STAMPS)/hma_tile-floorplan.sha: $(SLICE_VIEWS)/hma_slice_slow.lib $(SLICE_VIEWS)/hma_slice.lef flow/hma_tile/pins.tcl
 
+# The repairs work to the mesh port margins of their own constraints.
+$(STAMPS)/hma_tile-place.sha $(STAMPS)/hma_tile-clock.sha $(STAMPS)/hma_tile-route.sha $(STAMPS)/hma_tile-eco.sha: flow/hma_tile/repair.sdc
+
 # From the clock tree on, the stages time the slices at every corner.
 $(STAMPS)/hma_tile-clock.sha $(STAMPS)/hma_tile-route.sha $(STAMPS)/hma_tile-eco.sha: \
   $(SLICE_VIEWS)/hma_slice_typical.lib $(SLICE_VIEWS)/hma_slice_fast.lib
