@@ -61,7 +61,7 @@ DROP_STANDIN_PARTS ?= 32 16
 DROP_STANDIN_MACRO_MW ?=
 DROP_STANDIN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
-DROP_STANDIN_JUDGE := --config signoff/hma_tile.toml --macro hma_slice --volts 0.7 \
+DROP_STANDIN_JUDGE := --config signoff/hma_tile.common.toml --macro hma_slice --volts 0.7 \
   --limit-pct 2.0 --total-limit-pct 3.0 --headroom-pct 1.8
 
 .PHONY: tile-drop-standin tile-drop-standin-fault
@@ -70,7 +70,7 @@ tile-drop-standin:
 	@rm -f $(DROP_STANDIN)/parts.tsv $(DROP_STANDIN)/*.voltage.csv
 	python3 scripts/tile_drop_standin.py parts --tile-def build/hma_tile/final.def --macro hma_slice \
 	  --slice-def build/hma_slice/final.def --slice-power build/signoff/hma_slice/power/instances.tsv \
-	  --slice-config signoff/hma_slice.toml $(DROP_STANDIN_LEFS:%=--lef %) --parts $(DROP_STANDIN_PARTS) \
+	  --slice-config signoff/hma_slice.common.toml $(DROP_STANDIN_LEFS:%=--lef %) --parts $(DROP_STANDIN_PARTS) \
 	  $(DROP_STANDIN_MACRO_MW:%=--macro-mw %) --out $(DROP_STANDIN)/parts.tsv
 	@for net in VDD VSS; do \
 	  $(call drop_at_parts,build/hma_tile/final.odb,$$net,$(DROP_STANDIN)/parts.tsv,build/signoff/hma_tile/power/instances.tsv,signoff/hma_tile.bumps.toml,$(DROP_STANDIN)) \

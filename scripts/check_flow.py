@@ -66,7 +66,7 @@ def check_run(log, def_path):
 
 def unread_inputs(level):
     """Input ports that the level's sign-off configuration allows unread."""
-    path = ROOT / "signoff" / f"{level}.toml"
+    path = ROOT / "signoff" / f"{level}.common.toml"
     allowed = []
     for entry in tomllib.loads(path.read_text()).get("allow", []):
         if entry.get("what") == "unread_input":

@@ -49,7 +49,7 @@ ALLOWED_WARNINGS = (
 # configuration lists as unread, with its reason.
 def unread_inputs():
     import tomllib
-    config = tomllib.loads((Path(__file__).resolve().parent.parent / "signoff" / "hma_tile.toml").read_text())
+    config = tomllib.loads((Path(__file__).resolve().parent.parent / "signoff" / "hma_tile.common.toml").read_text())
     names = []
     for entry in config.get("allow", []):
         if entry.get("what") == "unread_input":
