@@ -86,3 +86,35 @@ four-state-fault: $(RESET_NETLISTS) $(SIMCHECK_SCRIPTS) $(RESET_BENCH)
 .PHONY: simcheck simcheck-fault
 simcheck: scan-flush four-state four-state-rtl
 simcheck-fault: scan-flush-fault four-state-fault
+
+# WRITE BUFFER FAULTS
+# Copies of the RTL whose scheduler drops the parked line, or holds the write
+# engine while a line is parked. The first must fail the read-back of the
+# write buffer burst scenario (run model), the second the receive credits of
+# O2 (run directed).
+BENCH_FAULT := build/tb-fault
+BENCH_FILES = $(shell $(SIMCHECK_PYTHON) -c "import json; d = json.load(open('designs/hma_tile.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_DROP_SED := -e 's/buf_valid <= (buf_valid \& ~buf_write) | new_park;/buf_valid <= buf_valid \& ~buf_write;/'
+BENCH_STALL_SED := -e '/^  logic  *buf_valid;$$/d' \
+  -e 's/^  assign take = \(.*\) \& dq_head_valid;$$/  logic buf_valid;\n  assign take = \1 \& dq_head_valid \& ~buf_valid;/'
+
+# $(call bench_fault,NAME,SED,TEST,EXPECTED_ERROR)
+define bench_fault
+	rm -rf $(BENCH_FAULT)/$(1) && mkdir -p $(BENCH_FAULT)/$(1)/rtl
+	cp rtl/*.sv $(BENCH_FAULT)/$(1)/rtl/
+	sed -i $(2) $(BENCH_FAULT)/$(1)/rtl/hma_scheduler.sv
+	@! cmp -s rtl/hma_scheduler.sv $(BENCH_FAULT)/$(1)/rtl/hma_scheduler.sv || { echo "bench fault $(1): the copy is unchanged"; exit 1; }
+	$(SIMCHECK_PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); from gate_netlist import write_cell_models; write_cell_models('$(BENCH_FAULT)/$(1)/cells.v')"
+	printf '%s\n' $(BENCH_FAULT)/$(1)/cells.v tb/models/fakeram_256x64.sv \
+	  $(patsubst rtl/%,$(BENCH_FAULT)/$(1)/rtl/%,$(BENCH_FILES)) +test=$(3) > $(BENCH_FAULT)/$(1)/files.f
+	@$(call run_bench,$(BENCH_FAULT)/$(1),hma_tb)
+	@grep -q '^BENCH FAIL' $(BENCH_FAULT)/$(1)/sim.log && grep -q '$(4)' $(BENCH_FAULT)/$(1)/sim.log \
+	  && ! grep -qx 0 $(BENCH_FAULT)/$(1)/sim.exit \
+	  && echo "bench fault $(1): the bench fails as expected ($$(grep -m1 '$(4)' $(BENCH_FAULT)/$(1)/sim.log))" \
+	  || { echo "bench fault $(1): the bench did not fail on '$(4)'"; tail -5 $(BENCH_FAULT)/$(1)/sim.log; exit 1; }
+endef
+
+.PHONY: bench-write-buffer-fault
+bench-write-buffer-fault: $(RTL) designs/hma_tile.json scripts/gate_netlist.py
+	$(call bench_fault,drop,$(BENCH_DROP_SED),model,response mismatch)
+	$(call bench_fault,stall,$(BENCH_STALL_SED),directed,receive credits per cycle)

@@ -258,7 +258,7 @@ Requests are served in two streams, reads and writes, each in arrival order. The
 Throughput
 ~~~~~~~~~~
 
-With transmit credits available, the tile sustains one flit per cycle on each link over a mix of READs and WRITEs. A READ and a WRITE that meet on one bank of one slice cost no link cycle, because the write buffer holds the line until the next cycle in which the bank is free, and every read response gives such a cycle. When reads take one bank in three consecutive cycles (possible only for reads that waited behind an ACC) the write buffer fills, and the write engine takes no data flit in a cycle that starts with two lines buffered.
+With transmit credits available, the tile sustains one flit per cycle on each link over a mix of READs and WRITEs. A READ and a WRITE that meet on one bank of one slice cost no link cycle. The read takes the bank, and the write's line waits in a write buffer of one line. The tile never reads one bank in two consecutive cycles, because the lines of a READ alternate banks and each READ's head takes a cycle of its own, so a line that waited for its bank is written in the next cycle. The tile takes the WRITE's data flits in every cycle meanwhile, and the write buffer never holds up the receive side, also for READs that waited behind an ACC.
 
 Remote read latency
 ~~~~~~~~~~~~~~~~~~~

@@ -62,13 +62,33 @@ Runs
      - Reset values of every register, read and write of every RW field (all ones, patterns, walking ones), read-only registers, COMMIT reading 0, unmapped offsets (including aliases of mapped ones), narrow, idle and deselected transfers, a SEQ transfer, overlapped transfers, STATUS.update_pending right after COMMIT, DROPPED, IRQ_STATUS and ``irq`` against IRQ_ENABLE, STATUS.acc_busy during a run, ID. Deselected writes answered by another slave after 1 to 3 wait states, each with the tile's next transfer (a COMMIT with bit 0 clear, a read or a write) waiting on the bus behind it. The other slave's data has every bit set, so a tile that sampled the waiting address phase early would commit (STATUS.update_pending must stay 0) or would write that data into the register it last addressed.
      - register port
    * - ``+test=directed``
-     - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. For every bit of the line address, a READ and a WRITE whose first lines differ in that bit alone (set in the WRITE's line, then in the READ's), each group measured on its own at 1.0 flit per cycle: a WRITE held by an older READ that overlaps it, with two READs of the pair behind it, and a WRITE that arrives while the READ of the pair runs. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. The turn after a core reset, 22 times: a WRITE of four lines cut short by a READ head after three data flits has its ERROR ready in the same cycle as the READ_DATA, which must leave first. The two first lines differ in one bit and the ranges don't overlap, so a READ held back by an overlap check that is too wide loses its turn. READs and WRITEs on one address back to back.
-     - O1, O2, O3, sparse writes, order of the streams
+     - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. For every bit of the line address, a READ and a WRITE whose first lines differ in that bit alone (set in the WRITE's line, then in the READ's), each group measured on its own at 1.0 flit per cycle: a WRITE held by an older READ that overlaps it, with two READs of the pair behind it, and a WRITE that arrives while the READ of the pair runs. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. The turn after a core reset, 22 times: a WRITE of four lines cut short by a READ head after three data flits has its ERROR ready in the same cycle as the READ_DATA, which must leave first. The two first lines differ in one bit and the ranges don't overlap, so a READ held back by an overlap check that is too wide loses its turn. READs and WRITEs on one address back to back. In O2 the receive credits must also come back at one per cycle, because the write engine takes a data flit in every cycle while a line waits in the write buffer.
+     - O1, O2, O3, sparse writes, order of the streams, write buffer
    * - ``+test=model``
      - Every scenario of the protocol model checking (``tests/cases/model_*.txt``), each started from both resets. The model gives the responses. Words that a scenario reads before it writes them are written first. Where a scenario allows two outcomes (an ACC right after a fabric reset runs on the pushed set or gets ERROR mode), either is accepted.
      - model-checking counterexamples
 
 The sign-off command appends ``+period_ns`` (the period of ``clk_core``), which sets the core clock.
+
+Write buffer
+~~~~~~~~~~~~
+
+The bench checks the write buffer at the ports. A parked line that is lost or corrupted shows when a later READ of its words is compared with the model. With the parked line dropped, the read-backs fail in ``model`` (the write buffer burst scenario), both ``random`` runs, ``errors``, ``backpressure``, ``reset_core``, ``reset_fabric`` and ``acc``. ``directed`` does not read its O2 writes back, and ``workload`` parks no line. The rule that the write engine never stalls for the buffer is checked by the receive credits of O2.
+
+``make bench-write-buffer-fault`` runs the bench on two copies of the RTL in ``build/tb-fault``, and passes only if both fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - run
+     - expected failure
+   * - the parked line is dropped
+     - ``model``
+     - response mismatch in the read-back of the write buffer burst
+   * - the write engine takes no data flit while a line is parked
+     - ``directed``
+     - O2 returns fewer than 1.0 receive credits per cycle
 
 Figures
 -------
@@ -129,13 +149,14 @@ Before the ACC behind a full transmit queue (``acc``) and the wait states of ano
 The exclusion stands in the sign-off configuration with its reason.
 
 - The phase register of ``hma_conv_ctrl`` only ever takes its five state codes, so the default item of its case is never taken. The exclusion's text also matches the empty default of the loop case, which every run reaches, so that point leaves the count too.
-- The write buffer holds one line, and its points are all reached. A line is parked and then written from the buffer in ``directed`` (the O2 lines), both ``random`` runs, ``backpressure``, ``reset_core`` and ``reset_fabric``. The scratchpad mix of ``workload`` parks none. The buffer's second place, excluded in run coverage-1, has since been taken out of the RTL.
+- The write buffer holds one line, and its points are all reached. A line is parked and then written from the buffer in ``directed`` (the O2 lines), both ``random`` runs, ``errors``, ``backpressure``, ``reset_core``, ``reset_fabric`` and ``acc``. The scratchpad mix of ``workload`` parks none. The buffer's second place, excluded in run coverage-1, has since been taken out of the RTL.
 
 Not covered here
 ----------------
 
 - Scan shift through the chains, and ``scan_en``, which stays 0. The scan simulation covers them.
 - DROPPED wrapping past 65,535, which would take that many flits.
+- The data of the O2 writes in ``directed``, which no READ covers.
 - Overlapping convolution regions, whose results are unspecified.
 - A core reset during an ACC run, which the specification does not define beyond clearing the array.
 

@@ -76,6 +76,7 @@ module hma_mesh_model
   bit     measuring;
   longint rx_count, rx_first, rx_last;
   longint tx_count, tx_first, tx_last;
+  longint credit_count, credit_first, credit_last;
   bit     probe_armed;
   longint probe_cycle;
   longint latency;
@@ -142,6 +143,9 @@ module hma_mesh_model
     rx_last = 0;
     tx_first = 0;
     tx_last = 0;
+    credit_count = 0;
+    credit_first = 0;
+    credit_last = 0;
   endfunction
 
   function automatic void measure_end();
@@ -154,6 +158,10 @@ module hma_mesh_model
 
   function automatic real tx_rate();
     return tx_count == 0 ? 0.0 : real'(tx_count) / real'(tx_last - tx_first + 1);
+  endfunction
+
+  function automatic real credit_rate();
+    return credit_count == 0 ? 0.0 : real'(credit_count) / real'(credit_last - credit_first + 1);
   endfunction
 
   // CYCLE
@@ -202,6 +210,11 @@ module hma_mesh_model
           end
           burst++;
           burst_last = cycle;
+        end
+        if (measuring) begin
+          if (credit_count == 0) credit_first = cycle;
+          credit_last = cycle;
+          credit_count++;
         end
       end else if (rx_credit !== 1'b0) begin
         fail("mesh_rx_credit is unknown");

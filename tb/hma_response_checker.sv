@@ -19,17 +19,19 @@ module hma_response_checker
   localparam int PASSING_LSB = 292;                  // 1 + most responses that may pass this read, 0 for any
   localparam int PAIR_BIT = 288;                     // ACC_DONE and ERROR of one ACC, either may come
 
+  // Counters start at their declarations, because the bench loads the expected
+  // responses at time zero and an initial block here could run after that.
   logic [ENTRY_W-1:0] entries [0:DEPTH-1];
-  int                 total;
+  int                 total = 0;
   bit                 resolved [DEPTH];
   int                 lists [4][$];                  // entry numbers of each stream, in order
-  int                 next [4];                      // first unresolved place in each list
-  int                 lowest;
-  int                 acc_done;
-  int                 passed [4];                    // responses of other streams since this one's last
+  int                 next [4] = '{default: 0};      // first unresolved place in each list
+  int                 lowest = 0;
+  int                 acc_done = 0;
+  int                 passed [4] = '{default: 0};    // responses of other streams since this one's last
 
   // Response in progress
-  bit                 in_packet;
+  bit                 in_packet = 1'b0;
   int                 packet_stream;
   int                 place_a;
   int                 place_b;
@@ -38,17 +40,6 @@ module hma_response_checker
   bit                 match_b;
   bit                 reported;
   int                 offset;
-
-  initial begin
-    total = 0;
-    lowest = 0;
-    acc_done = 0;
-    in_packet = 1'b0;
-    for (int s = 0; s < 4; s++) begin
-      next[s] = 0;
-      passed[s] = 0;
-    end
-  end
 
   function automatic int entry_stream(int number);
     return int'(entries[number + 1][STREAM_LSB +: 4]);

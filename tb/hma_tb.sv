@@ -7,6 +7,7 @@ module hma_tb;
   localparam int SCRIPT_DEPTH = 8192;
   localparam int WAIT_LIMIT = 60000;                 // core cycles for one wait of the script
   localparam int LATENCY_BOUND = 12;
+  localparam int CREDIT_WINDOW = 2;                  // O2 of the directed run
 
   // CLOCKS AND RESETS
   real  core_half_ns;
@@ -233,9 +234,10 @@ module hma_tb;
     real tx;
     rx = u_mesh.rx_rate();
     tx = u_mesh.tx_rate();
-    $display("NOTE window %0d: %0d flits in %0d cycles received, %0d flits in %0d cycles sent", arg[7:0],
-             u_mesh.rx_count, u_mesh.rx_last - u_mesh.rx_first + 1,
-             u_mesh.tx_count, u_mesh.tx_last - u_mesh.tx_first + 1);
+    $display("NOTE window %0d: %0d flits in %0d cycles received, %0d flits in %0d cycles sent, %0d credits in %0d cycles returned",
+             arg[7:0], u_mesh.rx_count, u_mesh.rx_last - u_mesh.rx_first + 1,
+             u_mesh.tx_count, u_mesh.tx_last - u_mesh.tx_first + 1,
+             u_mesh.credit_count, u_mesh.credit_last - u_mesh.credit_first + 1);
     if (arg[9]) begin
       $display("FIGURE spm_rx_flits_per_cycle %0.4f", rx);
       $display("FIGURE spm_tx_flits_per_cycle %0.4f", tx);
@@ -243,6 +245,15 @@ module hma_tb;
     if (arg[8] && (rx < 1.0 || tx < 1.0)) begin
       fail($sformatf("window %0d moved %0.4f flits per cycle into the tile and %0.4f out, expected 1.0 on both",
                      arg[7:0], rx, tx));
+    end
+
+    // Receive credits in O2
+    // The write lines of O2 meet the reads' bank and wait in the write buffer, and the write
+    // engine must still take a data flit in every cycle, so the credits come back without a gap.
+    // A stall costs one credit cycle, which the router's spare credits can hide from the flit rates.
+    if (arg[8] && arg[7:0] == CREDIT_WINDOW && u_mesh.credit_rate() < 1.0) begin
+      fail($sformatf("window %0d returned %0.4f receive credits per cycle, expected 1.0 while the writes meet the reads' bank",
+                     arg[7:0], u_mesh.credit_rate()));
     end
   endfunction
 
