@@ -56,7 +56,9 @@ tile-ir-fault:
 # with each SRAM's every-cycle power spread over the SRAM. The place-and-route
 # tool's drop analysis solves the final tile with these parts, and the script
 # judges its voltage files and the totals against the tile's configuration.
-DROP_STANDIN := build/checks/drop-standin
+DROP_STANDIN ?= build/checks/drop-standin
+DROP_TILE_RUN ?= build/signoff/hma_tile
+DROP_SLICE_RUN ?= build/signoff/hma_slice
 DROP_STANDIN_PARTS ?= 32 16
 DROP_STANDIN_MACRO_MW ?=
 DROP_STANDIN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
@@ -69,16 +71,16 @@ tile-drop-standin:
 	@mkdir -p $(DROP_STANDIN)
 	@rm -f $(DROP_STANDIN)/parts.tsv $(DROP_STANDIN)/*.voltage.csv
 	python3 scripts/tile_drop_standin.py parts --tile-def build/hma_tile/final.def --macro hma_slice \
-	  --slice-def build/hma_slice/final.def --slice-power build/signoff/hma_slice/power/instances.tsv \
+	  --slice-def build/hma_slice/final.def --slice-power $(DROP_SLICE_RUN)/power/instances.tsv \
 	  --slice-config signoff/hma_slice.common.toml $(DROP_STANDIN_LEFS:%=--lef %) --parts $(DROP_STANDIN_PARTS) \
 	  $(DROP_STANDIN_MACRO_MW:%=--macro-mw %) --out $(DROP_STANDIN)/parts.tsv
 	@for net in VDD VSS; do \
-	  $(call drop_at_parts,build/hma_tile/final.odb,$$net,$(DROP_STANDIN)/parts.tsv,build/signoff/hma_tile/power/instances.tsv,signoff/hma_tile.bumps.toml,$(DROP_STANDIN)) \
+	  $(call drop_at_parts,build/hma_tile/final.odb,$$net,$(DROP_STANDIN)/parts.tsv,$(DROP_TILE_RUN)/power/instances.tsv,signoff/hma_tile.bumps.toml,$(DROP_STANDIN)) \
 	    > $(DROP_STANDIN)/$$net.log 2>&1 || { tail -20 $(DROP_STANDIN)/$$net.log; exit 1; }; \
 	  echo "$$net: $$(grep -h 'Percentage drop' $(DROP_STANDIN)/$$net.log)"; \
 	done
 	python3 scripts/tile_drop_standin.py judge --parts $(DROP_STANDIN)/parts.tsv --voltages $(DROP_STANDIN) \
-	  --slice-ir build/signoff/hma_slice/ir $(DROP_STANDIN_JUDGE)
+	  --slice-ir $(DROP_SLICE_RUN)/ir $(DROP_STANDIN_JUDGE)
 
 # Hand-written files of one slice in two parts. The good set passes, and so
 # does a cell 13.3 mV down (1.9%) until the 1.8% headroom is given as the

@@ -2,7 +2,7 @@
 # A level's netlist and SPEF come from its sign-off run where that holds both,
 # else from the flow. FLAT_TILE_NETLIST, FLAT_TILE_SPEF and their slice twins
 # name other files, and a SPEF named so serves every corner.
-FLAT_DIR := build/flatcheck/flat
+FLAT_DIR ?= build/flatcheck/flat
 FLAT_FAULTS := build/flatcheck/faults
 FLAT_TILE_RUN ?= build/signoff/hma_tile
 FLAT_SLICE_RUN ?= build/signoff/hma_slice

@@ -44,3 +44,32 @@ banned-cells-fault: $(KIT_UPDATE)/banned.tsv
 	done
 	@$(call expect_exit,2,short=$(BANNED_FAULT)/short.def,$(BANNED_FAULT)/short.log)
 	@$(call expect_exit,2,missing=$(BANNED_FAULT)/missing.def,$(BANNED_FAULT)/missing.log)
+
+# KIT-UPDATE STUDY
+# Before the freeze, the frozen layouts are judged with the updated kit, to
+# find what the ECO could not mend without the frozen items. The slice's
+# views are written again from its layout extracted with the updated rules,
+# sign-off times, powers and drops both levels with the updated Liberty and
+# extraction rules, and the project's flat timing, clock and drop checks run
+# on those results. Banned instances are counted; finding them is expected.
+STUDY := build/kit-study
+STUDY_SLICE := $(STUDY)/hma_slice
+UPDATED := FLOW_HOME=$(abspath $(KIT_UPDATE))
+STUDY_JOBS ?= 8
+
+.PHONY: kit-study kit-study-views
+kit-study-views: $(KIT_UPDATE)/banned.tsv build/hma_slice/final.odb build/hma_slice/final.gds
+	@mkdir -p $(STUDY_SLICE)/views
+	ln -sf $(abspath build/hma_slice/final.odb) $(abspath build/hma_slice/final.def) $(abspath build/hma_slice/final.gds) $(STUDY_SLICE)/
+	$(call run_logged,$(UPDATED) BUILD_DIR=$(STUDY_SLICE) $(call extract,hma_slice,final),$(STUDY_SLICE)/extract_final.log)
+	for corner in slow typical fast; do \
+	  $(call run_logged,$(UPDATED) BUILD_DIR=$(STUDY_SLICE) CORNER=$$corner $(call place_and_route,flow/hma_slice/views.tcl),$(STUDY_SLICE)/views/$$corner.log); \
+	done
+
+kit-study: kit-study-views build/hma_tile/final.gds
+	signoff run signoff/hma_slice-eco.toml -D slice=build/hma_slice --only timing,power,ir -j $(STUDY_JOBS) --out build/signoff/kit-study-slice
+	signoff run signoff/hma_tile-eco.toml -D tile=build/hma_tile -D slice=$(STUDY_SLICE) --only timing,power,ir -j $(STUDY_JOBS) --out build/signoff/kit-study-tile
+	-$(UPDATED) $(MAKE) flat-timing clock-latency FLAT_DIR=$(STUDY)/flat FLAT_TILE_RUN=build/signoff/kit-study-tile FLAT_SLICE_RUN=build/signoff/kit-study-slice
+	-$(MAKE) tile-drop-standin DROP_STANDIN=$(STUDY)/drop DROP_TILE_RUN=build/signoff/kit-study-tile DROP_SLICE_RUN=build/signoff/kit-study-slice
+	$(BANNED_CHECK) $(BANNED_LAYOUTS) > $(STUDY)/banned.txt; test $$? -eq 1
+	cat $(STUDY)/banned.txt
