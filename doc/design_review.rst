@@ -110,12 +110,12 @@ Budgets
      - At 2.3 to 3.8 W/mm² a 50 um bump pitch gives 1.8 to 3.0% drop, over the tile's 2% share.
      - serious
      - 40 um bump pitch per rail, feed points under each pad, straps sized for 2% with 10% headroom.
-     - sign-off ir at both levels, with the tile's 199 bumps as sources: slice 0.41% (run slice-final-1); tile, run tile-final-2: the tile's own cells at most 1.37% on VDD and 1.73% on VSS (own check on the sign-off's voltage files), while the slice centres read 5.5 to 7.2%, because the analysis charges each slice at one node at its centre; **open**, listed with a 'tool:' reason (run tile-final-3: SIGNOFF OPEN on this item alone); the place-and-route tool's own analysis of the same layout, slices included, reads 1.43 to 1.55% on VDD and 1.95 to 1.97% on VSS (an estimate that judges nothing)
+     - sign-off ir at both levels with the tile's bumps as sources (110 VDD and 100 VSS since run tile-drop-1): slice 0.41% (run slice-final-3); tile, run tile-final-4: the sign-off analysis charges each slice at one node at its centre and reads 4.7% there, **open** with a 'tool:' reason; the stand-in check ``make tile-drop-standin`` reads 1.70% on VDD and 1.69% on VSS at the slice pins and 0.94% and 1.30% at the tile's cells, and 2.11% with the slice's own drop added (runs tile-drop-1, tile-final-4)
    * - B4
      - The trunk on M7 (vertical), a missing root-to-hub leg and a 150 ps slice tree gave 700 ps of insertion against 650.
      - serious
      - Trunk on M6 then M7, root in the channel, per-leg budget near 450 to 500 ps, fishbone along the mesh port registers.
-     - flat clock script, run tile-final-2: insertion 605.7 ps at SS, skew 40.0 to 49.1 ps across the tile and at most 36.6 ps in a slice, met (run tile-final-1 missed insertion at 715.0 ps, before the trunk had a buffer every 100 um and its buffers were held on their sites)
+     - flat clock script, run tile-final-4: insertion 606.8 ps at SS, skew 40.7 to 59.3 ps across the tile and at most 36.6 ps in a slice, met (run tile-final-1 missed insertion at 715.0 ps, before the trunk had a buffer every 100 um and its buffers were held on their sites)
    * - B5
      - The workload clocks most SRAMs a fraction of cycles, so a check on average power passes while the view gives 3.77 mW at every-cycle access.
      - serious
@@ -125,7 +125,7 @@ Budgets
      - The drop analysis at workload power loads a slice's SRAM row with about 15 mW instead of 8 x 3.9 mW, so a grid sized on it is too weak.
      - serious
      - Each SRAM is charged at least its every-cycle power in the drop analysis at both levels.
-     - ``[power] macro_mw`` of 3.9 mW on each SRAM in the slice, and at the tile each slice charged its own power and its eight SRAMs' (90.5 mW); sign-off ir, runs slice-final-1 and tile-final-2
+     - ``[power] macro_mw`` of 3.9 mW on each SRAM in the slice; at the tile each slice is charged its own sign-off power of 59.3 mW, which holds its SRAMs at that power (run tile-drop-1 found them charged twice at 90.5 mW); the stand-in places each SRAM's share on the SRAM; sign-off ir and the stand-in, runs slice-final-3 and tile-final-4
 
 Second round
 ------------

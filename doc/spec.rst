@@ -300,12 +300,12 @@ The outlines are derived from the slice's 63% utilization and fixed at RTL freez
      - 22,563
      - the SRAM row and its pin channels (width), and 8,393 um² of scan-netlist cells with a 4% placement allowance at 63% of the rows beside the SRAM row (height)
    * - tile
-     - 394.956
+     - 394.524
      - 421.200
-     - 166,355
+     - 166,174
      - hub strip, two slice columns and the 12 um channel (width), three slice rows with two 12 um channels and the north channel (height), aspect 0.94
 
-The slice is wider than high because its width is set by the SRAM row, which the 63% rule does not move. The tile's two columns of three slices bring it near square.
+The slice is wider than high because its width is set by the SRAM row, which the 63% rule does not move. The tile's two columns of three slices bring it near square. The tile's hub follows its netlist, and it lost one 0.432 um step when the scheduler's write buffer went to one line after the RTL freeze (394.956 um wide, 166,355 um², at the freeze).
 
 Clock
 -----

@@ -16,7 +16,7 @@ The width is the hub, two slices and the vertical channel, and the height is thr
    * - die margin, west
      - 0.432
    * - hub strip
-     - 30.252
+     - 29.820
    * - west slice column (mirrored)
      - 175.932
    * - vertical channel
@@ -26,7 +26,7 @@ The width is the hub, two slices and the vertical channel, and the height is thr
    * - die margin, east
      - 0.432
    * - tile
-     - 394.956
+     - 394.524
 
 .. list-table:: Height
    :header-rows: 1
@@ -44,7 +44,7 @@ The width is the hub, two slices and the vertical channel, and the height is thr
    * - tile
      - 421.200
 
-The tile is 394.956 x 421.200 um (166,355 um², aspect 0.94). The plan's 385 x 345 um assumed a slice of about 172 x 102 um, and the slice came out 26 um taller once its rows were sized for the scan netlist.
+The tile is 394.524 x 421.200 um (166,174 um², aspect 0.94). It was 394.956 um wide (166,355 um²) at the RTL freeze, and the hub lost one 0.432 um step when the scheduler's write buffer went to one line. The plan's 385 x 345 um assumed a slice of about 172 x 102 um, and the slice came out 26 um taller once its rows were sized for the scan netlist.
 
 Grid alignment sets the small figures. Every slice origin is on the 0.048 um pitch of M4 (y) and M5 (x), so the slice's tracks line up with the tile's. A mirrored slice lands on track only where its origin plus its width is 0.024 um off that pitch, so the west column moves east by up to 0.036 um (here 0.012 um), and the vertical channel is 11.976 um rather than 12. Row pitches are rounded down to the track pitch, which makes the channels between the rows 11.958 um. The die ends at most 12 um above the north row, margin included, and the core on a whole number of placement rows.
 
@@ -53,11 +53,11 @@ Hub width
 
 The hub's rows run the core's height and must take the tile's own cells at a placed utilization that timing repair can still work in. The floorplan script computes the width from the netlist at every run:
 
-- The frozen netlist has 34,829 cells, 12,632 of them registers, and 6,216 um² of cells (34,793 cells once the RTL wires the slices' scan chains and the scan output ties go; the area is the same to the um²). Counted with every flop as its scan twin (``SDFHx1`` for ``DFFHQNx1``, 0.365 against 0.292 um²) it has 7,136 um².
-- Repair adds about a fifth in the hub, more than in a slice, because the crossbar and the mesh link drive long wires, so the placed hub carries about 8,564 um².
-- At 70% that is 12,234 um² of rows. Over the core height of 420.12 um the rows are 29.12 um wide, and with the 0.864 um keep-out beside the west slices and the 0.432 um step of the die margin the hub is 30.252 um.
+- The netlist has 36,758 cells and 6,126 um² of cells, with the scheduler's one-line write buffer (the netlist at the RTL freeze had 34,829 cells and 6,216 um²). Counted with every flop as its scan twin (``SDFHx1`` for ``DFFHQNx1``, 0.365 against 0.292 um²) it has 7,027 um².
+- Repair adds about a fifth in the hub, more than in a slice, because the crossbar and the mesh link drive long wires, so the placed hub carries about 8,432 um².
+- At 70% that is 12,046 um² of rows. Over the core height of 420.12 um the rows are 28.67 um wide, and with the 0.864 um keep-out beside the west slices and the 0.432 um step of the die margin the hub is 29.820 um (30.252 um at the RTL freeze).
 
-The placed hub came out at 63% of its rows in run tile-place-1, before the per-row hub registers. Once placed, the tile's rows in the hub and the channels hold 8,883 um² of standard cells, 31.8% of their 27,924 um² (run tile-final-1).
+The placed hub came out at 63% of its rows in run tile-place-1, before the per-row hub registers, and at 66.6% in run tile-final-4. Once placed, the tile's rows in the hub and the channels hold 8,811 um² of standard cells, 31.8% of their 27,742 um² (run tile-final-4).
 
 Slices
 ------
@@ -179,7 +179,9 @@ With 1.0 um straps the rest of the path, estimated in the same way, is:
    * - worst path, through the hub
      - 5.2 (0.7%)
 
-Static drop is judged by the sign-off drop analysis on the routed tile with the listed bump sources. The SRAMs stand inside the slices, so each slice is charged its own sign-off power and its eight SRAMs' every-cycle power (90.5 mW). On the final tile (run tile-final-2) the tile's own cells see at most 1.37% on VDD and 1.73% on VSS against the tile's 2%. The analysis charges each slice at one node at its centre, joined to the slice's M5 pin straps at that height, so the slice's whole current runs along 0.12 um straps to it, and the slice centres read 5.5 to 7.2%. That figure is open with a 'tool:' reason in the pending list; the drop at the slice pins with each slice's current spread over its straps has not been measured.
+Static drop is judged by the sign-off drop analysis on the routed tile with the listed bump sources. The SRAMs stand inside the slices, and each slice is charged its own sign-off power of 59.3 mW, which already holds its eight SRAMs at their every-cycle power. The analysis charges each slice at one node at its centre, joined to the slice's M5 pin straps at that height, so the slice's whole current runs along 0.12 um straps to it, and the slice centres read 4.7% (run tile-final-4). That item is open with a 'tool:' reason in the pending list.
+
+The project's stand-in check (``make tile-drop-standin``) judges what that analysis misjudges. It cuts each slice into 32 x 16 parts, one M5 pin strap of each net wide, charges each part the power that the slice's own sign-off run places in it, and lets the place-and-route tool's drop analysis solve the tile from the bump points with M8 and M9 at the sign-off's 0.4 ohm a square. The tile's cells and the slice pins are held to the tile's 2%, and the pins plus the slice's own worst drop to 3%. On the final tile the slice pins see 1.70% on VDD and 1.69% on VSS, the tile's own cells 0.94% and 1.30%, and the pins plus the slice 2.11% and 2.07% (run tile-final-4). That leaves the 1.8% headroom that the kit update needs at the freeze. VSS reads higher than VDD at the hub's cells because the hub, 30 um wide, has its VDD column of bumps at x = 7.5 um and its VSS column at its east edge.
 
 Mesh port registers
 -------------------

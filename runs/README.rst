@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-2 and tile-final-3, which later sign-off runs are held to.
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3 and tile-final-4, which later sign-off runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +215,36 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (344 of 1,720 windows)
      - 9,019 (clock stage)
      - 34,793 synthesized, 52,618 final
+   * - tile-drop-1
+     - 72cb8c5
+     - tile, layout of tile-final-2
+     - drop stand-in at the slice pins: slices charged twice for their SRAMs, and no VSS bump over the hub; VSS 2.12% at the slice pins with 19 bump columns, 1.69% with 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-final-3
+     - a4cc8cc
+     - slice, layout of slice-final-1
+     - full sign-off in both modes after the scheduler change: SIGNOFF PASS, die area goal met
+     - +29.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0 (47 of 234 windows)
+     - 8,966
+     - 41,895 synthesized
+   * - tile-final-4
+     - a4cc8cc
+     - tile
+     - GDS, full sign-off in both modes: SIGNOFF OPEN, 28 checks pass, ir open with a 'tool:' row whose stand-in passes; flat mesh ports met at every corner in both modes
+     - +15.2 (sign-off), +11.1 (flat)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0 (344 of 1,720 windows)
+     - 8,881
+     - 36,752 synthesized, 54,896 final

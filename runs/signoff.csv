@@ -19,16 +19,16 @@ hma_tile,bench_acc_macs_per_column_cycle,8
 hma_tile,bench_spm_read_latency_cycles,11
 hma_tile,bench_spm_rx_flits_per_cycle,1
 hma_tile,bench_spm_tx_flits_per_cycle,1
-hma_tile,cell_area_um2,8850.28
-hma_tile,core_area_um2,165566
-hma_tile,die_area_um2,166355
+hma_tile,cell_area_um2,8881.47
+hma_tile,core_area_um2,165384
+hma_tile,die_area_um2,166174
 hma_tile,excepted_endpoints,288
 hma_tile,exceptions,12
-hma_tile,hold_slack_ns,0.005098
+hma_tile,hold_slack_ns,0.010055
 hma_tile,max_delays_ns,0.7
 hma_tile,period_ns,0.714
-hma_tile,power_mw,584.402
-hma_tile,setup_slack_ns,0.018512
-hma_tile,synth_cells,34787
-hma_tile,timed_endpoints,55224
-hma_tile,wire_length_um,1.26757e+06
+hma_tile,power_mw,397.267
+hma_tile,setup_slack_ns,0.015248
+hma_tile,synth_cells,36752
+hma_tile,timed_endpoints,54132
+hma_tile,wire_length_um,1.2615e+06
