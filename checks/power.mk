@@ -63,7 +63,8 @@ DROP_STANDIN_PARTS ?= 32 16
 DROP_STANDIN_MACRO_MW ?=
 DROP_STANDIN_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
-DROP_STANDIN_JUDGE := --config signoff/hma_tile.common.toml --macro hma_slice --volts 0.7 \
+DROP_CONFIG ?= signoff/hma_tile.toml
+DROP_STANDIN_JUDGE = --config $(DROP_CONFIG) --macro hma_slice --volts 0.7 \
   --limit-pct 2.0 --total-limit-pct 3.0 --headroom-pct 1.8
 
 .PHONY: tile-drop-standin tile-drop-standin-fault

@@ -68,8 +68,8 @@ kit-study-views: $(KIT_UPDATE)/banned.tsv build/hma_slice/final.odb build/hma_sl
 
 kit-study: kit-study-views build/hma_tile/final.gds
 	signoff run signoff/hma_slice-eco.toml -D slice=build/hma_slice --only timing,power,ir -j $(STUDY_JOBS) --out build/signoff/kit-study-slice
-	signoff run signoff/hma_tile-eco.toml -D tile=build/hma_tile -D slice=$(STUDY_SLICE) --only timing,power,ir -j $(STUDY_JOBS) --out build/signoff/kit-study-tile
-	-$(UPDATED) $(MAKE) flat-timing clock-latency FLAT_DIR=$(STUDY)/flat FLAT_TILE_RUN=build/signoff/kit-study-tile FLAT_SLICE_RUN=build/signoff/kit-study-slice
-	-$(MAKE) tile-drop-standin DROP_STANDIN=$(STUDY)/drop DROP_TILE_RUN=build/signoff/kit-study-tile DROP_SLICE_RUN=build/signoff/kit-study-slice
+	signoff run signoff/hma_tile-eco.toml -D tile=build/hma_tile -D slice=$(STUDY_SLICE) -D slice_run=build/signoff/kit-study-slice --only timing,power,ir -j $(STUDY_JOBS) --out build/signoff/kit-study-tile
+	-$(UPDATED) $(MAKE) -k flat-timing clock-latency FLAT_DIR=$(STUDY)/flat FLAT_TILE_RUN=build/signoff/kit-study-tile FLAT_SLICE_RUN=build/signoff/kit-study-slice
+	-$(MAKE) tile-drop-standin DROP_STANDIN=$(STUDY)/drop DROP_CONFIG=signoff/hma_tile-eco.toml DROP_TILE_RUN=build/signoff/kit-study-tile DROP_SLICE_RUN=build/signoff/kit-study-slice
 	$(BANNED_CHECK) $(BANNED_LAYOUTS) > $(STUDY)/banned.txt; test $$? -eq 1
 	cat $(STUDY)/banned.txt

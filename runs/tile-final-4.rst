@@ -129,3 +129,7 @@ Before and after
      - 0
 
 The port registers now take the clock up to 18.4 ps before the mean of the tile's registers, because they stand at the west edge, nearer the hub's entry, which is within the 35.7 ps that sign-off allows. The scan flush passes every chain at both levels (99,023 flops in the tile's 9 chains), and the four-state reset leaves no control output unknown, in the netlist and the RTL. The SRAMs remain black boxes in DRC and LVS, and the deck ran on 344 of the 1,720 windows.
+
+The congestion map of the placed tile with its tree shows no overflow in any channel, over the slices or in the hub:
+
+.. image:: images/tile_congestion_final4.png

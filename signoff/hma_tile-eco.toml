@@ -1,10 +1,11 @@
 include = ["signoff/hma_tile.limits.toml", "signoff/hma_tile.bumps.toml", "signoff/hma_tile.common.toml"]
 
-# The ECO's layouts. The kit-update study before the freeze points tile and
-# slice at the frozen layouts (-D tile=build/hma_tile -D slice=build/hma_slice).
+# The ECO's layouts and the slice's ECO sign-off run. The kit-update study
+# before the freeze points them at the frozen layouts and its own runs.
 [vars]
 tile = "build/eco/hma_tile"
 slice = "build/eco/hma_slice"
+slice_run = "build/signoff/hma_slice-eco"
 kit = "build/kit-update/platforms/asap7"
 
 [files]
@@ -17,7 +18,7 @@ name = "hma_slice"
 lef = "$slice/views/hma_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/views/hma_slice_slow.lib", typical = "$slice/views/hma_slice_typical.lib", fast = "$slice/views/hma_slice_fast.lib" }
-report = "build/signoff/hma_slice-eco/report.json"
+report = "$slice_run/report.json"
 
 # FROZEN DESIGN
 # The ECO may not move the ports, the pins, the outline or the power grid's
@@ -27,6 +28,12 @@ start = "build/hma_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 reason = "the kit-update ECO changes cells and signal wires of the frozen tile only"
+
+# DROP ANALYSIS
+# Each slice is charged its own power with the updated kit, which holds its
+# eight SRAMs at their every-cycle power (59.5 mW, run kit-study-1).
+[power]
+macro_mw.hma_slice = 59.5
 
 # UPDATED KIT
 # Every corner takes the updated kit's Liberty and extraction rules.

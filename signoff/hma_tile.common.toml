@@ -27,13 +27,6 @@ what = "constant_output"
 names = ["ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp"]
 reason = "no register field reaches above bit 24 and these bits of the ID code are 0, and every transfer is answered OKAY"
 
-# DROP ANALYSIS
-# The SRAMs stand inside the slices, so each slice is charged its own
-# sign-off power, which holds its eight SRAMs at their every-cycle power
-# (59.3 mW, run slice-final-2).
-[power]
-macro_mw.hma_slice = 59.3
-
 [[mode]]
 name = "func"
 sdc = ["constraints/hma_tile.func.sdc"]
