@@ -168,4 +168,4 @@ Second round
      - The slice grid is frozen without headroom, and the kit update's 12% of wire capacitance lifts a 0.97% drop over the 1% limit of the ECO configuration.
      - serious
      - The slice grid is sized for 0.9% at freeze.
-     - sign-off ir at the slice, run slice-final-1: 0.41% at workload power with each SRAM charged 3.9 mW more
+     - sign-off ir at the slice: 0.41% at the freeze (run slice-final-3) and 0.43% with the updated kit's capacitance (run kit-study-1), each SRAM charged 3.9 mW more; at the tile the stand-in check reads 1.70% at the freeze and 1.70% with the updated kit, under the 1.8% left for it (runs tile-final-4, kit-study-1)

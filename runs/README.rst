@@ -248,3 +248,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (344 of 1,720 windows)
      - 8,881
      - 36,752 synthesized, 54,896 final
+   * - kit-study-1
+     - 4fcbd35
+     - both, layouts of slice-final-3 and tile-final-4
+     - sign-off timing, power and drop and the project's flat, clock and drop checks with the updated kit: nothing that the frozen items block; flat setup -1.1 ps on two ends, for the ECO
+     - +24.7 slice, +5.3 tile (sign-off), -1.1 (flat)
+     - -1.6 (flat)
+     - +7.4 slice, +10.1 tile
+     -
+     -
+     -
+     - banned: 2,074 slice, 6,486 tile's own
