@@ -355,7 +355,7 @@ LVT is unrestricted and SLVT is limited to 32% of the instances of each level. S
 Sign-off freeze
 ---------------
 
-The design is frozen for sign-off at the commit named in the README (Sign-off freeze). The frozen layouts are the slice of run slice-final-3, which signs off, and the tile of run tile-final-4, which is open on the sign-off's drop analysis alone, with its stand-in check passing. From the freeze on, the RTL, the constraints and the flow scripts stay as they are, so that ``make gds`` rebuilds the frozen databases byte for byte, and every later change to the layouts is an ECO in ``eco/`` with its own sign-off configuration (``signoff/hma_slice-eco.toml``, ``signoff/hma_tile-eco.toml``). The freeze leaves headroom for the kit update: the slice's drop is at most 0.9% and the tile's at most 1.8% by the stand-in check. Run kit-study-1 measured the frozen layouts with the updated kit before the freeze.
+The design is frozen for sign-off at commit 6aff9d5. The frozen layouts are the slice of run slice-final-3, which signs off, and the tile of run tile-final-4, which is open on the sign-off's drop analysis alone, with its stand-in check passing. From the freeze on, the RTL, the constraints and the flow scripts stay as they are, so that ``make gds`` rebuilds the frozen databases byte for byte, and every later change to the layouts is an ECO in ``eco/`` with its own sign-off configuration (``signoff/hma_slice-eco.toml``, ``signoff/hma_tile-eco.toml``). The freeze leaves headroom for the kit update: the slice's drop is at most 0.9% and the tile's at most 1.8% by the stand-in check. Run kit-study-1 measured the frozen layouts with the updated kit before the freeze.
 
 Kit update and ECO
 ------------------

@@ -8,7 +8,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 **Status: sign-off freeze, not signed off at the tile.** The slice signs off (SIGNOFF PASS, run slice-final-3). The tile ends SIGNOFF OPEN (run tile-final-4): 28 checks pass, and only the drop analysis is open, on a row of `signoff/pending` whose reason starts with 'tool:'. That analysis charges each hardened slice's whole current at one node at the slice's centre and reads 4.7% there against 2%. The project's stand-in check (`make tile-drop-standin`) spreads each slice's current over its supply pins as the slice's own sign-off run places its power, and passes: 1.70% on VDD and 1.69% on VSS at the slice pins, 0.94% and 1.30% at the tile's own cells, and 2.11% with the slice's own worst drop added, against 3%. Every project check passes except the SRAM every-cycle power, which the platform's view sets (3.90 mW against 3 mW, listed). Every figure below names the run that made it (records in `runs/`).
 
-**Sign-off freeze.** The design is frozen for sign-off at the commit that declares it in this paragraph and in `doc/spec.rst` (Sign-off freeze). From there on the RTL, the constraints and the flow scripts stay as they are, so that `make gds` rebuilds the frozen databases, and the kit-update ECO lives in `eco/`. The frozen layouts are those of runs slice-final-3 (the slice's layout of run slice-final-1) and tile-final-4. The kit update's effect on them was measured before the freeze (run kit-study-1).
+**Sign-off freeze.** The design is frozen for sign-off at commit 6aff9d5. From there on the RTL, the constraints and the flow scripts stay as they are, so that `make gds` rebuilds the frozen databases, and the kit-update ECO lives in `eco/`. The frozen layouts are those of runs slice-final-3 (the slice's layout of run slice-final-1) and tile-final-4. The kit update's effect on them was measured before the freeze (run kit-study-1).
 
 **RTL freeze.** The RTL was frozen at commit 5846193, with two later changes, each for a reason from a report or a review. The tile's RTL wires the slices' scan chains from `scan_in` through the six slices to `scan_out`, because the sign-off's equivalence of run tile-final-1 found 48 slice scan inputs that the RTL tied to 0 and the layout stitched into the tile's chains (`rtl/hma_tile.sv` alone). The scheduler's write buffer went from two places to one, because its second place never loaded (it was excluded from coverage in run coverage-1) and the scheduler model passes with one place (design review O2). The slice's RTL and netlist are unchanged since the freeze. The outlines are derived in `doc/spec.rst` (Floorplan): the slice is 175.932 x 128.250 um (22,563 um²) and the tile 394.524 x 421.200 um (166,174 um²), one 0.432 um hub step narrower than at the RTL freeze since the scheduler lost its second buffer place.
 
