@@ -147,9 +147,10 @@ include eco/eco.mk
 # project's own checks on the same layouts. A listed miss still fails here.
 .PHONY: signoff checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
+SIGNOFF_JOBS ?= 4
 signoff: gds
-	signoff run signoff/hma_slice.toml -j 4
-	signoff run signoff/hma_tile.toml -j 4
+	signoff run signoff/hma_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/hma_tile.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) -k checks
 
 # The test command: function checks, the flow at full size, the project's
