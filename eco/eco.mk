@@ -73,3 +73,87 @@ kit-study: kit-study-views build/hma_tile/final.gds
 	-$(MAKE) tile-drop-standin DROP_STANDIN=$(STUDY)/drop DROP_CONFIG=signoff/hma_tile-eco.toml DROP_TILE_RUN=build/signoff/kit-study-tile DROP_SLICE_RUN=build/signoff/kit-study-slice
 	$(BANNED_CHECK) $(BANNED_LAYOUTS) > $(STUDY)/banned.txt; test $$? -eq 1
 	cat $(STUDY)/banned.txt
+
+# KIT-UPDATE ECO
+# The frozen layouts take the updated kit: banned cells are replaced and
+# timing is repaired under the new capacitance, in three rounds at each
+# level, each timed on the extraction of the layout before it with the
+# updated rules. The tile's rounds time the slices with the views of the
+# ECO'd slice.
+ECO := build/eco
+ECO_SLICE := $(ECO)/hma_slice
+ECO_TILE := $(ECO)/hma_tile
+UPDATED_KIT := $(KIT_UPDATE)/platforms/asap7
+ECO_SCRIPTS := eco/kit_eco.tcl eco/views.tcl eco/extract.tcl $(KIT_UPDATE)/banned.tsv
+
+# $(call eco_extract,LEVEL,BUILD_DIR,STAGE)
+eco_extract = $(UPDATED) BUILD_DIR=$(2) LEVEL=$(1) STAGE=$(3) openroad -exit -no_splash -threads $(THREADS) eco/extract.tcl
+# $(call eco_round,BUILD_DIR,FROM,TO,SCRIPT)
+eco_round = $(UPDATED) BUILD_DIR=$(1) ECO_FROM=$(2) ECO_TO=$(3) BANNED_CELLS=$(KIT_UPDATE)/banned.tsv $(call place_and_route,$(4))
+
+# $(call eco_rounds,LEVEL,BUILD_DIR,SCRIPT,FINAL_SCRIPT)
+# The frozen final layout is linked in as the stage frozen.
+define eco_rounds
+	@mkdir -p $(2)
+	ln -sf $(abspath build/$(1)/final.odb) $(2)/frozen.odb
+	ln -sf $(abspath build/$(1)/final.def) $(2)/frozen.def
+	$(call run_logged,$(call eco_extract,$(1),$(2),frozen),$(2)/extract_frozen.log)
+	$(call run_logged,$(call eco_round,$(2),frozen,eco1,$(3)),$(2)/eco1.log)
+	$(call run_logged,$(call eco_extract,$(1),$(2),eco1),$(2)/extract_eco1.log)
+	$(call run_logged,$(call eco_round,$(2),eco1,eco2,$(3)),$(2)/eco2.log)
+	$(call run_logged,$(call eco_extract,$(1),$(2),eco2),$(2)/extract_eco2.log)
+	$(call run_logged,$(call eco_round,$(2),eco2,final,$(3)),$(2)/eco.log)
+	$(call run_logged,$(call eco_extract,$(1),$(2),final),$(2)/extract_final.log)
+	$(call run_logged,$(UPDATED) BUILD_DIR=$(2) $(call place_and_route,$(4)),$(2)/final.log)
+endef
+
+# $(call eco_gds,DEF,GDS,TOP,MORE_ARGUMENTS)
+eco_gds = $(PYTHON_EXE) flow/lib/merge_gds.py $(1) $(2) --top $(3) --tech $(UPDATED_KIT)/KLayout/asap7.lyt \
+  --lef $(UPDATED_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,--lef $(UPDATED_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --cells $(UPDATED_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --lef $(UPDATED_KIT)/lef/fakeram_256x64.lef $(4) --black-box fakeram_256x64
+
+# SLICE
+$(STAMPS)/eco-slice.sha: build/hma_slice/final.odb build/hma_slice/final.def eco/hma_slice.tcl flow/hma_slice/final.tcl $(ECO_SCRIPTS) $(hma_slice_SETUP)
+$(ECO_SLICE)/final.odb $(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef &: $(STAMPS)/eco-slice.sha
+	$(call eco_rounds,hma_slice,$(ECO_SLICE),eco/hma_slice.tcl,flow/hma_slice/final.tcl)
+
+# One session a corner, as the frozen slice's views.
+$(STAMPS)/eco-slice-views.sha: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef flow/hma_slice/views.tcl $(hma_slice_SETUP)
+ECO_SLICE_VIEWS := $(ECO_SLICE)/views
+$(ECO_SLICE_VIEWS)/hma_slice_slow.lib $(ECO_SLICE_VIEWS)/hma_slice.lef &: $(STAMPS)/eco-slice-views.sha
+	@mkdir -p $(ECO_SLICE_VIEWS)
+	$(call run_logged,$(UPDATED) BUILD_DIR=$(ECO_SLICE) CORNER=slow $(call place_and_route,flow/hma_slice/views.tcl),$(ECO_SLICE_VIEWS)/slow.log)
+
+$(ECO_SLICE_VIEWS)/hma_slice_typical.lib $(ECO_SLICE_VIEWS)/hma_slice_fast.lib: $(ECO_SLICE_VIEWS)/hma_slice_%.lib: $(STAMPS)/eco-slice-views.sha
+	@mkdir -p $(ECO_SLICE_VIEWS)
+	$(call run_logged,$(UPDATED) BUILD_DIR=$(ECO_SLICE) CORNER=$* $(call place_and_route,flow/hma_slice/views.tcl),$(ECO_SLICE_VIEWS)/$*.log)
+
+$(STAMPS)/eco-slice-gds.sha: $(ECO_SLICE)/final.def flow/lib/merge_gds.py
+$(ECO_SLICE)/final.gds: $(STAMPS)/eco-slice-gds.sha
+	$(call run_logged,$(call eco_gds,$(ECO_SLICE)/final.def,$@,hma_slice,),$(ECO_SLICE)/gds.log)
+
+ECO_SLICE_VIEW_FILES := $(ECO_SLICE_VIEWS)/hma_slice.lef $(foreach corner,slow typical fast,$(ECO_SLICE_VIEWS)/hma_slice_$(corner).lib)
+
+# TILE
+$(STAMPS)/eco-tile.sha: build/hma_tile/final.odb build/hma_tile/final.def eco/hma_tile.tcl eco/hma_tile_final.tcl \
+  flow/hma_tile/repair.sdc flow/hma_tile/clock_tree.tcl $(ECO_SLICE_VIEW_FILES) $(ECO_SCRIPTS) $(hma_tile_SETUP)
+$(ECO_TILE)/final.odb $(ECO_TILE)/final.def $(ECO_TILE)/final.v $(ECO_TILE)/final.spef &: $(STAMPS)/eco-tile.sha
+	$(call eco_rounds,hma_tile,$(ECO_TILE),eco/hma_tile.tcl,eco/hma_tile_final.tcl)
+
+$(STAMPS)/eco-tile-gds.sha: $(ECO_TILE)/final.def $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEWS)/hma_slice.lef flow/lib/merge_gds.py
+$(ECO_TILE)/final.gds: $(STAMPS)/eco-tile-gds.sha
+	$(call run_logged,$(call eco_gds,$(ECO_TILE)/final.def,$@,hma_tile,--lef $(ECO_SLICE_VIEWS)/hma_slice.lef --block $(ECO_SLICE)/final.gds),$(ECO_TILE)/gds.log)
+
+.PHONY: kit-eco-slice kit-eco-tile kit-eco
+kit-eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE_VIEW_FILES)
+kit-eco-tile: $(ECO_TILE)/final.gds
+kit-eco: kit-eco-slice kit-eco-tile
+
+# EQUIVALENCE
+# Each ECO'd netlist is proved equal to the RTL by the frozen design's
+# equivalence rules, pointed at the ECO's netlist and a folder of its own.
+.PHONY: kit-eco-equiv
+kit-eco-equiv: $(ECO_SLICE)/final.v $(ECO_TILE)/final.v
+	$(MAKE) equiv-hma_slice EQUIV_NETLIST_hma_slice=$(ECO_SLICE)/final.v hma_slice_EQUIV=$(ECO_SLICE)/equiv
+	$(MAKE) equiv-hma_tile EQUIV_NETLIST_hma_tile=$(ECO_TILE)/final.v hma_tile_EQUIV=$(ECO_TILE)/equiv
