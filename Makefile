@@ -140,18 +140,29 @@ include checks/sim.mk
 include checks/timing.mk
 include checks/power.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # SIGN-OFF, outside CI
 # Both levels from their sources to GDS, the sign-off command at the slice
 # and then at the tile, whose levels check reads the slice's run, and the
-# project's own checks on the same layouts. A listed miss still fails here.
+# project's own checks on the same layouts; then the kit-update ECO of both
+# levels, its sign-off and the same checks on it with the updated kit. Every
+# step runs, and a listed miss still fails here.
 .PHONY: signoff checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
 SIGNOFF_JOBS ?= 4
 signoff: gds
-	signoff run signoff/hma_slice.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/hma_tile.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -k checks
+	@failed=""; \
+	signoff run signoff/hma_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_slice"; \
+	signoff run signoff/hma_tile.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_tile"; \
+	$(MAKE) -k checks || failed="$$failed checks"; \
+	if $(MAKE) kit-eco; then \
+	  signoff run signoff/hma_slice-eco.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_slice-eco"; \
+	  signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_tile-eco"; \
+	  $(MAKE) kit-eco-checks || failed="$$failed kit-eco-checks"; \
+	  $(MAKE) kit-eco-equiv || failed="$$failed kit-eco-equiv"; \
+	else failed="$$failed kit-eco"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
 
 # The test command: function checks, the flow at full size, the project's
 # checks on it and the equivalence proof.

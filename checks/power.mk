@@ -29,11 +29,13 @@ sram-power-fault:
 # From the voltage files of the tile's sign-off run; the sign-off charges
 # each slice at a single node, which this check reports without judging.
 TILE_IR_RUN ?= build/signoff/hma_tile
+TILE_LAYOUT ?= build/hma_tile
+SLICE_LAYOUT ?= build/hma_slice
 TILE_IR_ARGS := --macro hma_slice --volts 0.7 --limit-pct 2.0
 
 .PHONY: tile-ir tile-ir-fault
 tile-ir:
-	python3 scripts/tile_ir.py --ir $(TILE_IR_RUN)/ir --def build/hma_tile/final.def $(TILE_IR_ARGS)
+	python3 scripts/tile_ir.py --ir $(TILE_IR_RUN)/ir --def $(TILE_LAYOUT)/final.def $(TILE_IR_ARGS)
 
 # A cell 21 mV down on VDD (3%) fails, the same files with it at 7 mV
 # (1%) pass, and a missing voltage file fails.
@@ -71,12 +73,12 @@ DROP_STANDIN_JUDGE = --config $(DROP_CONFIG) --macro hma_slice --volts 0.7 \
 tile-drop-standin:
 	@mkdir -p $(DROP_STANDIN)
 	@rm -f $(DROP_STANDIN)/parts.tsv $(DROP_STANDIN)/*.voltage.csv
-	python3 scripts/tile_drop_standin.py parts --tile-def build/hma_tile/final.def --macro hma_slice \
-	  --slice-def build/hma_slice/final.def --slice-power $(DROP_SLICE_RUN)/power/instances.tsv \
+	python3 scripts/tile_drop_standin.py parts --tile-def $(TILE_LAYOUT)/final.def --macro hma_slice \
+	  --slice-def $(SLICE_LAYOUT)/final.def --slice-power $(DROP_SLICE_RUN)/power/instances.tsv \
 	  --slice-config signoff/hma_slice.common.toml $(DROP_STANDIN_LEFS:%=--lef %) --parts $(DROP_STANDIN_PARTS) \
 	  $(DROP_STANDIN_MACRO_MW:%=--macro-mw %) --out $(DROP_STANDIN)/parts.tsv
 	@for net in VDD VSS; do \
-	  $(call drop_at_parts,build/hma_tile/final.odb,$$net,$(DROP_STANDIN)/parts.tsv,$(DROP_TILE_RUN)/power/instances.tsv,signoff/hma_tile.bumps.toml,$(DROP_STANDIN)) \
+	  $(call drop_at_parts,$(TILE_LAYOUT)/final.odb,$$net,$(DROP_STANDIN)/parts.tsv,$(DROP_TILE_RUN)/power/instances.tsv,signoff/hma_tile.bumps.toml,$(DROP_STANDIN)) \
 	    > $(DROP_STANDIN)/$$net.log 2>&1 || { tail -20 $(DROP_STANDIN)/$$net.log; exit 1; }; \
 	  echo "$$net: $$(grep -h 'Percentage drop' $(DROP_STANDIN)/$$net.log)"; \
 	done

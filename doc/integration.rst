@@ -44,3 +44,129 @@ Power
 -----
 
 The tile is fed from the chip's bumps over it, one rail every 40 um, with each bump's feed points under its pad on M9. The bump positions used by the drop analysis are listed in the tile's sign-off configuration.
+
+Hand-off views
+--------------
+
+``make handoff`` writes two sets of views with the same file names: those of the frozen layouts under ``build/handoff/frozen`` and those of the kit-update ECO's layouts under ``build/handoff/eco``. The ECO's set is written with the updated kit, so its Liberty and SPEF use the updated cell views and extraction rules. ``make handoff-frozen`` and ``make handoff-eco`` build one set each, and each set ends with a ``MANIFEST`` of checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - corner or mode
+     - use
+   * - database (``hma_tile.odb``)
+     - tile
+     - none
+     - the final layout, for the chip's own extraction, drop analysis and ECOs
+   * - GDS
+     - tile, slice
+     - none
+     - the tile's GDS holds the six slices, and the slice's is for a chip that places slices itself
+   * - abstract LEF
+     - tile, slice
+     - none
+     - placement and routing over the block, with every used layer blocked
+   * - Liberty (``_slow``, ``_typical``, ``_fast``)
+     - tile, slice
+     - SS, TT, FF
+     - block timing at the top, one corner each
+   * - netlist
+     - tile, slice
+     - none
+     - flat timing, equivalence and simulation with the cells' models
+   * - SPEF (``_slow``, ``_typical``, ``_fast``)
+     - tile
+     - SS, TT, FF
+     - flat timing of the tile with the slices' own SPEF, as the project's flat timing reads them
+   * - SDC (``.func``, ``.shift``)
+     - tile
+     - func, shift
+     - the constraints that the tile signs off with, for flat timing and for checking the views
+
+Each Liberty corner is written in a session of its own, because with several corners loaded every view takes the slow clock-to-output. The tile's views are written from a copy of the functional constraints with every ``set_driving_cell`` line taken out, since the model would otherwise count the driver's delay into every arc. The slice's constraints leave the driver out for the same reason.
+
+The kit's extraction rules hold a single model (``DensityModel 0``), and sign-off extracts once and uses that SPEF at every corner. The three SPEF files are therefore one extraction under three names. The target stops if the rules ever hold more than one model, because each corner would then need an extraction of its own.
+
+The SDC files are written by the timer after reading each mode's constraints on the final layout with all three corners loaded. Every port budget then names its reference register with ``-reference_pin``, so the files stand alone.
+
+Liberty against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared the tile's Liberty with flat timing of the same mesh ports, with both levels' netlists and SPEF read together (``make handoff-arcs`` on the frozen layouts). The view's arcs are read at the clock and port slews and the 3 fF load of flat timing. The flat value is taken from the slack against the 290 ps budget, without the clock uncertainty, and counts from the clock arrival at the budgets' reference register, as the constraints do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - arc
+     - corner
+     - view (ps)
+     - flat (ps)
+     - flat minus view (ps)
+   * - ``mesh_rx_flit[0]``
+     - setup
+     - SS
+     - -285.8
+     - 321.6
+     - +607.5
+   * - ``mesh_rx_flit[0]``
+     - hold
+     - SS
+     - 409.7
+     - -110.5
+     - -520.2
+   * - ``mesh_rx_valid``
+     - setup
+     - SS
+     - -288.0
+     - 319.4
+     - +607.4
+   * - ``mesh_tx_flit[0]``
+     - clock to output, late
+     - SS
+     - 718.4
+     - 209.6
+     - -508.8
+   * - ``mesh_rx_credit``
+     - clock to output, late
+     - SS
+     - 838.0
+     - 335.6
+     - -502.3
+   * - ``mesh_rx_flit[0]``
+     - setup
+     - FF
+     - -211.0
+     - 170.0
+     - +381.1
+   * - ``mesh_rx_flit[0]``
+     - hold
+     - FF
+     - 284.6
+     - -44.6
+     - -329.2
+   * - ``mesh_rx_valid``
+     - hold
+     - FF
+     - 283.8
+     - -45.4
+     - -329.2
+   * - ``mesh_tx_flit[0]``
+     - clock to output, early
+     - FF
+     - 421.1
+     - 36.6
+     - -384.6
+   * - ``mesh_rx_credit``
+     - clock to output, early
+     - FF
+     - 480.2
+     - 92.7
+     - -387.4
+
+Most of each difference is the clock reference. The view counts from the ``clk_core`` port, while flat timing counts from the reference register, which is in a slice and is clocked 608.8 ps (late) and 523.9 ps (early) after the port at SS, and 381.9 ps and 331.2 ps at FF. For the input arcs that is the whole difference, to within 4 ps.
+
+The clock-to-output arcs differ by two more terms. Flat timing credits the clock path that the launching register shares with the reference register (25.9 ps at SS, 15.7 ps at FF). The view's clock-to-output arcs are also written without the constraints' derates of 0.95 and 1.05, while its setup and hold arcs carry them. The late arcs therefore read 40 to 48 ps shorter at SS than flat timing from the clock port, and the early ones 28 to 33 ps longer. With the derates taken off in the flat session (``ARCS_DERATE=0``), the clock-to-output arcs agree to within 7 ps. The chip must derate the tile's cell arcs as it derates its own cells, and must not derate the tile's setup and hold checks again.

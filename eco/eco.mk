@@ -157,3 +157,25 @@ kit-eco: kit-eco-slice kit-eco-tile
 kit-eco-equiv: $(ECO_SLICE)/final.v $(ECO_TILE)/final.v
 	$(MAKE) equiv-hma_slice EQUIV_NETLIST_hma_slice=$(ECO_SLICE)/final.v hma_slice_EQUIV=$(ECO_SLICE)/equiv
 	$(MAKE) equiv-hma_tile EQUIV_NETLIST_hma_tile=$(ECO_TILE)/final.v hma_tile_EQUIV=$(ECO_TILE)/equiv
+
+# THE PROJECT'S OWN CHECKS ON THE ECO
+# The checks of make checks, after both ECO sign-off runs, on the ECO'd
+# netlists and layouts and with the updated kit, and the banned-cell count,
+# which must find none. Every check runs; any miss fails the target.
+ECO_SLICE_RUN := build/signoff/hma_slice-eco
+ECO_TILE_RUN := build/signoff/hma_tile-eco
+
+.PHONY: kit-eco-checks
+kit-eco-checks:
+	@failed=""; \
+	$(MAKE) -k simcheck SIMCHECK=$(ECO)/simcheck SIMCHECK_NETLIST_hma_slice=$(ECO_SLICE)/final.v \
+	  SIMCHECK_NETLIST_hma_tile=$(ECO_TILE)/final.v || failed="$$failed simcheck"; \
+	$(UPDATED) $(MAKE) -k timing-checks FLAT_DIR=$(ECO)/flat FLAT_TILE_RUN=$(ECO_TILE_RUN) \
+	  FLAT_SLICE_RUN=$(ECO_SLICE_RUN) || failed="$$failed timing-checks"; \
+	$(UPDATED) $(MAKE) sram-power || failed="$$failed sram-power"; \
+	$(MAKE) tile-ir TILE_IR_RUN=$(ECO_TILE_RUN) TILE_LAYOUT=$(ECO_TILE) || failed="$$failed tile-ir"; \
+	$(UPDATED) $(MAKE) tile-drop-standin DROP_STANDIN=$(ECO)/drop DROP_CONFIG=signoff/hma_tile-eco.toml \
+	  DROP_TILE_RUN=$(ECO_TILE_RUN) DROP_SLICE_RUN=$(ECO_SLICE_RUN) TILE_LAYOUT=$(ECO_TILE) \
+	  SLICE_LAYOUT=$(ECO_SLICE) || failed="$$failed tile-drop-standin"; \
+	$(BANNED_CHECK) hma_slice=$(ECO_SLICE)/final.def hma_tile=$(ECO_TILE)/final.def || failed="$$failed banned-cells"; \
+	if [ -n "$$failed" ]; then echo "kit-eco-checks: missed:$$failed"; exit 1; fi
