@@ -179,3 +179,29 @@ kit-eco-checks:
 	  SLICE_LAYOUT=$(ECO_SLICE) || failed="$$failed tile-drop-standin"; \
 	$(BANNED_CHECK) hma_slice=$(ECO_SLICE)/final.def hma_tile=$(ECO_TILE)/final.def || failed="$$failed banned-cells"; \
 	if [ -n "$$failed" ]; then echo "kit-eco-checks: missed:$$failed"; exit 1; fi
+
+# FROZEN ITEMS
+# The ECO'd layouts against the frozen ones: outline, macros, supply wiring,
+# the tile's designed clock cells and the clock entry.
+COMPARE_FROZEN := python3 scripts/compare_frozen.py
+.PHONY: kit-eco-frozen kit-eco-frozen-fault
+kit-eco-frozen: $(ECO_SLICE)/final.def $(ECO_TILE)/final.def
+	$(COMPARE_FROZEN) build/hma_slice/final.def $(ECO_SLICE)/final.def --macro fakeram_256x64
+	$(COMPARE_FROZEN) build/hma_tile/final.def $(ECO_TILE)/final.def --macro hma_slice --clock-cells 'clock_.*'
+
+# The frozen slice against itself passes, and against copies with one SRAM
+# moved by 10 um, or one supply wire gone, or the clock root buffer
+# renamed, fails.
+FROZEN_FAULT := build/checks/compare-frozen-fault
+kit-eco-frozen-fault: build/hma_slice/final.def
+	@mkdir -p $(FROZEN_FAULT)
+	$(COMPARE_FROZEN) build/hma_slice/final.def build/hma_slice/final.def --macro fakeram_256x64
+	sed -E '0,/fakeram_256x64 \+ (FIXED|PLACED) \( ([0-9]+) /s//fakeram_256x64 + \1 ( 1\2 /' build/hma_slice/final.def > $(FROZEN_FAULT)/moved.def
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/{/ NEW M5 /{x;/./{x;b};x;h;d}}' build/hma_slice/final.def > $(FROZEN_FAULT)/supply.def
+	sed 's/clkbuf_0_clk_core/clkbuf_0_clk_core_moved/g' build/hma_slice/final.def > $(FROZEN_FAULT)/entry.def
+	@for kind in moved supply entry; do \
+	  if cmp -s build/hma_slice/final.def $(FROZEN_FAULT)/$$kind.def; then echo "$$kind: the copy is unchanged"; exit 1; fi; \
+	  $(COMPARE_FROZEN) build/hma_slice/final.def $(FROZEN_FAULT)/$$kind.def --macro fakeram_256x64 > $(FROZEN_FAULT)/$$kind.out; \
+	  status=$$?; grep FAIL $(FROZEN_FAULT)/$$kind.out; \
+	  [ $$status -eq 1 ] || { echo "$$kind: exit $$status, not 1"; exit 1; }; \
+	done
