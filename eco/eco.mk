@@ -178,6 +178,7 @@ kit-eco-checks:
 	  DROP_TILE_RUN=$(ECO_TILE_RUN) DROP_SLICE_RUN=$(ECO_SLICE_RUN) TILE_LAYOUT=$(ECO_TILE) \
 	  SLICE_LAYOUT=$(ECO_SLICE) || failed="$$failed tile-drop-standin"; \
 	$(BANNED_CHECK) hma_slice=$(ECO_SLICE)/final.def hma_tile=$(ECO_TILE)/final.def || failed="$$failed banned-cells"; \
+	$(MAKE) kit-eco-frozen || failed="$$failed kit-eco-frozen"; \
 	if [ -n "$$failed" ]; then echo "kit-eco-checks: missed:$$failed"; exit 1; fi
 
 # FROZEN ITEMS
