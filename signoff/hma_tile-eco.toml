@@ -30,10 +30,11 @@ layers = ["M8", "M9"]
 reason = "the kit-update ECO changes cells and signal wires of the frozen tile only"
 
 # DROP ANALYSIS
-# Each slice is charged its own power with the updated kit, which holds its
-# eight SRAMs at their every-cycle power (59.5 mW, run kit-study-1).
+# Each ECO'd slice is charged its own sign-off power with the updated kit,
+# which holds its eight SRAMs at their every-cycle power (59.7 mW, run
+# slice-eco-1).
 [power]
-macro_mw.hma_slice = 59.5
+macro_mw.hma_slice = 59.7
 
 # UPDATED KIT
 # Every corner takes the updated kit's Liberty and extraction rules.
