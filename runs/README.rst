@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3 and tile-final-4, which later sign-off runs are held to.
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2 and tile-eco-1 (whose power figure is missing, see its record), which later sign-off runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,36 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      -
      -
      - banned: 2,074 slice, 6,486 tile's own
+   * - slice-eco-1
+     - 1e17fe4
+     - slice, kit-update ECO
+     - ECO and full sign-off with the updated kit: every check passes but record, which had no row yet; no banned instance
+     - +11.2 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0 (47 of 234 windows)
+     - 9,000
+     - 47,891 placed
+   * - slice-eco-2
+     - 1e17fe4
+     - slice, layout of slice-eco-1
+     - full sign-off with --record: SIGNOFF PASS
+     - +11.2 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0 (47 of 234 windows)
+     - 9,000
+     - 47,891 placed
+   * - tile-eco-1
+     - 9767e5d
+     - tile, kit-update ECO
+     - ECO and full sign-off with the updated kit: SIGNOFF FAIL on power and levels errors (the slice's run was rewritten beside it), both pass when run again; ir open with a 'tool:' row whose stand-in passes; flat timing met
+     - +6.1 (sign-off), +4.8 (flat)
+     - 0
+     - +8.6 (sign-off, FF)
+     - 0
+     - 0 (344 of 1,720 windows)
+     - 9,283
+     - 60,333 placed

@@ -15,6 +15,22 @@ hma_slice,setup_slack_ns,0.029045
 hma_slice,synth_cells,41895
 hma_slice,timed_endpoints,59720
 hma_slice,wire_length_um,403601
+hma_slice-eco,bench_acc_macs_per_column_cycle,8
+hma_slice-eco,bench_spm_read_latency_cycles,11
+hma_slice-eco,bench_spm_rx_flits_per_cycle,1
+hma_slice-eco,bench_spm_tx_flits_per_cycle,1
+hma_slice-eco,cell_area_um2,8999.62
+hma_slice-eco,core_area_um2,13887.9
+hma_slice-eco,die_area_um2,22563.3
+hma_slice-eco,excepted_endpoints,0
+hma_slice-eco,exceptions,4
+hma_slice-eco,hold_slack_ns,0.01075
+hma_slice-eco,period_ns,0.714
+hma_slice-eco,power_mw,59.6813
+hma_slice-eco,setup_slack_ns,0.011168
+hma_slice-eco,synth_cells,41895
+hma_slice-eco,timed_endpoints,59720
+hma_slice-eco,wire_length_um,403837
 hma_tile,bench_acc_macs_per_column_cycle,8
 hma_tile,bench_spm_read_latency_cycles,11
 hma_tile,bench_spm_rx_flits_per_cycle,1
@@ -32,3 +48,19 @@ hma_tile,setup_slack_ns,0.015248
 hma_tile,synth_cells,36752
 hma_tile,timed_endpoints,54132
 hma_tile,wire_length_um,1.2615e+06
+hma_tile-eco,bench_acc_macs_per_column_cycle,8
+hma_tile-eco,bench_spm_read_latency_cycles,11
+hma_tile-eco,bench_spm_rx_flits_per_cycle,1
+hma_tile-eco,bench_spm_tx_flits_per_cycle,1
+hma_tile-eco,cell_area_um2,9282.63
+hma_tile-eco,core_area_um2,165384
+hma_tile-eco,die_area_um2,166174
+hma_tile-eco,excepted_endpoints,288
+hma_tile-eco,exceptions,12
+hma_tile-eco,hold_slack_ns,0.008639
+hma_tile-eco,max_delays_ns,0.7
+hma_tile-eco,period_ns,0.714
+hma_tile-eco,setup_slack_ns,0.006103
+hma_tile-eco,synth_cells,36752
+hma_tile-eco,timed_endpoints,54132
+hma_tile-eco,wire_length_um,1.28897e+06

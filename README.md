@@ -6,7 +6,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ![The routed slice: eight SRAMs in back-to-back pairs along the south edge, with the MAC columns, operand feed and bank control above them (run slice-final-1)](doc/images/slice_layout.png)
 
-**Status: sign-off freeze, not signed off at the tile.** The slice signs off (SIGNOFF PASS, run slice-final-3). The tile ends SIGNOFF OPEN (run tile-final-4): 28 checks pass, and only the drop analysis is open, on a row of `signoff/pending` whose reason starts with 'tool:'. That analysis charges each hardened slice's whole current at one node at the slice's centre and reads 4.7% there against 2%. The project's stand-in check (`make tile-drop-standin`) spreads each slice's current over its supply pins as the slice's own sign-off run places its power, and passes: 1.70% on VDD and 1.69% on VSS at the slice pins, 0.94% and 1.30% at the tile's own cells, and 2.11% with the slice's own worst drop added, against 3%. Every project check passes except the SRAM every-cycle power, which the platform's view sets (3.90 mW against 3 mW, listed). Every figure below names the run that made it (records in `runs/`).
+**Status: sign-off freeze, not signed off at the tile.** The slice signs off (SIGNOFF PASS, run slice-final-3). The tile ends SIGNOFF OPEN (run tile-final-4): 28 checks pass, and only the drop analysis is open, on a row of `signoff/pending` whose reason starts with 'tool:'. That analysis charges each hardened slice's whole current at one node at the slice's centre and reads 4.7% there against 2%. The project's stand-in check (`make tile-drop-standin`) spreads each slice's current over its supply pins as the slice's own sign-off run places its power, and passes: 1.70% on VDD and 1.69% on VSS at the slice pins, 0.94% and 1.30% at the tile's own cells, and 2.11% with the slice's own worst drop added, against 3%. Every project check passes except the SRAM every-cycle power, which the platform's view sets (3.90 mW against 3 mW, listed). The kit-update ECO of both levels (below) signs off at the slice (run slice-eco-2). At the tile every check passes or is open on the same drop analysis, whose stand-in passes, but not yet in one run: the full run (tile-eco-1) errored in power and levels while the slice's run was being rewritten beside it, and those checks passed when run again on their own. Every figure below names the run that made it (records in `runs/`).
 
 **Sign-off freeze.** The design is frozen for sign-off at commit 6aff9d5. From there on the RTL, the constraints and the flow scripts stay as they are, so that `make gds` rebuilds the frozen databases, and the kit-update ECO lives in `eco/`. The frozen layouts are those of runs slice-final-3 (the slice's layout of run slice-final-1) and tile-final-4. The kit update's effect on them was measured before the freeze (run kit-study-1).
 
@@ -39,6 +39,26 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 The SRAM miss comes from the platform view (design review B5). Its clock pin `clk` charges 1.345 pJ in both its `rise_power` and `fall_power` tables, which is 3.77 mW at 714 ps, and the scalar `cell_leakage_power` adds 0.129 mW. Both tables are indexed by `input_transition_time` but hold the same value from 9 to 227 ps, so the clock slew at the SRAMs (31 to 35 ps at TT in run slice-final-2) does not change the figure, and a sharper edge within the 60 ps limit saves nothing. No power table of the view is indexed by output load. No change to the layout or the clock tree moves the figure. `make sram-power` prints every power table of the view and the slew at which it reads the clock tables (run sram-view).
 
+## Kit-update ECO
+
+After the freeze the kit update bans every SLVT cell at the minimum drive of its function, every SLVT sequential cell and every four-input AOI and OAI cell, and raises M1 to M5 wire capacitance by 12%. `make kit-eco` applies it to copies of the frozen databases under `build/eco`, the slice first and then the tile on the ECO'd slice's views, with the updated kit built by `make kit-update` under `build/kit-update` (scripts in `eco/`). Banned SLVT cells become their LVT twins in place, each four-input AOI or OAI is rebuilt from a two-input AND or OR and a three-input gate, and three repair rounds on the updated extraction close timing. `signoff/hma_slice-eco.toml` and `signoff/hma_tile-eco.toml` judge the result with the updated kit's Liberty and extraction rules, the same locked limits and a `[frozen]` table.
+
+| figure | slice | tile | run |
+|---|---|---|---|
+| verdict | SIGNOFF PASS | SIGNOFF FAIL on two errors of the run (power and levels read the slice's run while it was rewritten); both pass when run again, ir open with its 'tool:' row | slice-eco-2, tile-eco-1 |
+| banned instances before (SLVT minimum drive, four-input AOI and OAI) | 2,021 and 53 | 2,440 and 4,046 | kit-study-1 |
+| banned instances after | 0 | 0 | slice-eco-1, tile-eco-1 |
+| cells added, removed, resized, moved; nets rerouted | 311, 53, 2,277, 189; 6,078 | 9,483, 4,046, 4,023, 2,197; 28,655 | slice-eco-1, tile-eco-1 |
+| frozen items | ports, pins, pin order, outline, SRAM places, supply wiring, clock entry unchanged | the same, M8 and M9, slice places and the 60 designed clock cells unchanged | slice-eco-1, tile-eco-1 |
+| setup at SS, hold at FF (sign-off) | +11.2 ps, +10.8 ps | +6.1 ps, +8.6 ps | slice-eco-2, tile-eco-1 |
+| flat across both levels, updated kit | | register paths +4.8 ps setup, +8.6 ps hold; mesh ports +46.1 ps setup, +10.6 ps hold | tile-eco-1 |
+| clock insertion and skew (flat) | skew 48.9 ps (limit 60) | insertion 637.0 ps (limit 650), skew 78.7 ps at SS (limit 120) | tile-eco-1 |
+| SLVT share | 4.3% | 12.3% | tile-eco-1 |
+| power | 59.68 mW | 400.9 mW | slice-eco-2, tile-eco-1 |
+| static drop | 0.43% (limit 1%) | sign-off 4.7% at the slice centres, open with its 'tool:' row; stand-in 1.70% on VDD and 1.68% on VSS at the slice pins, 2.13% with the slice's own | slice-eco-2, tile-eco-1 |
+| equivalence with the RTL | proved | proved | slice-eco-1 |
+| scan flush, four-state reset | pass | pass | tile-eco-1 |
+
 ## Building and testing
 
 The test command, which CI runs, is:
@@ -47,7 +67,7 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 26 steps and closes with `N passed, N failed`.
 
-`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
+`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). It then runs the kit-update ECO of both levels, their sign-off, the same checks on them with the updated kit, the frozen-item and banned-cell checks and the equivalence proofs. Every step runs, and any miss fails it. It has not yet been run in one piece from a clean checkout. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make handoff` (the hand-off views of the frozen and the ECO'd design, listed in `doc/integration.rst`), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst` (which also says which tool runs each step), OpenROAD (pictures), KLayout with its Python module (GDS), Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and Debian's `rumur` for `make model`. `.ci/run` installs pytest and make. OpenROAD also extracts the routed layouts (see `tools/README.rst`).
 
