@@ -30,8 +30,8 @@ STAMPS := build/stamps
 FORCE:
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(sort $(filter-out FORCE,$^)) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 define level_rules
 $(1)_SDC := constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc
@@ -143,26 +143,46 @@ include eco/eco.mk
 include flow/handoff.mk
 
 # SIGN-OFF, outside CI
-# Both levels from their sources to GDS, the sign-off command at the slice
-# and then at the tile, whose levels check reads the slice's run, and the
-# project's own checks on the same layouts; then the kit-update ECO of both
-# levels, its sign-off and the same checks on it with the updated kit. Every
-# step runs, and a listed miss still fails here.
-.PHONY: signoff checks
+# Both levels from their sources to GDS, then two branches side by side,
+# each with a log under build/logs. The frozen branch runs the sign-off
+# command at the slice and then at the tile, whose levels check reads the
+# slice's run, and the project's own checks on the same layouts. The ECO
+# branch starts from the frozen databases, runs the kit-update ECO of both
+# levels, its sign-off and the same checks on it with the updated kit. The
+# branches share only what is built before they start. The ECO branch is the
+# longer, so it gets more of the sign-off command's cores. Every step runs,
+# and a listed miss still fails here.
+.PHONY: signoff signoff-frozen signoff-eco checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
-SIGNOFF_JOBS ?= 4
-signoff: gds
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ECO_JOBS ?= 8
+signoff: gds hma_slice-views kit-update
+	@mkdir -p build/logs; \
+	echo "signoff: frozen branch in build/logs/signoff-frozen.log, ECO branch in build/logs/signoff-eco.log"; \
+	$(MAKE) signoff-frozen > build/logs/signoff-frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) signoff-eco > build/logs/signoff-eco.log 2>&1 & eco=$$!; \
+	failed=""; \
+	wait $$frozen || failed="$$failed frozen"; \
+	wait $$eco || failed="$$failed eco"; \
+	grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-frozen.log build/logs/signoff-eco.log; \
+	if [ -n "$$failed" ]; then echo "signoff: missed in the branches:$$failed"; exit 1; fi
+
+signoff-frozen: gds hma_slice-views
 	@failed=""; \
 	signoff run signoff/hma_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_slice"; \
 	signoff run signoff/hma_tile.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_tile"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-frozen: missed:$$failed"; exit 1; fi
+
+signoff-eco: gds hma_slice-views kit-update
+	@failed=""; \
 	if $(MAKE) kit-eco; then \
-	  signoff run signoff/hma_slice-eco.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_slice-eco"; \
-	  signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_tile-eco"; \
+	  signoff run signoff/hma_slice-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_slice-eco"; \
+	  signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_tile-eco"; \
 	  $(MAKE) kit-eco-checks || failed="$$failed kit-eco-checks"; \
 	  $(MAKE) kit-eco-equiv || failed="$$failed kit-eco-equiv"; \
 	else failed="$$failed kit-eco"; fi; \
-	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff-eco: missed:$$failed"; exit 1; fi
 
 # The test command: function checks, the flow at full size, the project's
 # checks on it and the equivalence proof.
