@@ -206,3 +206,25 @@ kit-eco-frozen-fault: build/hma_slice/final.def
 	  status=$$?; grep FAIL $(FROZEN_FAULT)/$$kind.out; \
 	  [ $$status -eq 1 ] || { echo "$$kind: exit $$status, not 1"; exit 1; }; \
 	done
+
+# DRC REACH, outside CI
+# The sign-off DRC checks a drawn sample of each layout's 10 um windows
+# (47 of 234 at the slice, 344 of 1,720 at the tile). make drc-reach runs
+# the deck alone with each of DRC_SEEDS on the ECO'd layouts, each run in a
+# folder of its own, and counts the windows that those runs and the ECO's
+# sign-off runs have checked together.
+DRC_SEEDS ?= 2 3
+DRC_REACH_JOBS ?= 4
+DRC_REACH_LAYOUT_hma_slice-eco := $(ECO_SLICE)/final.gds
+DRC_REACH_LAYOUT_hma_tile-eco := $(ECO_TILE)/final.gds
+.PHONY: drc-reach drc-reach-hma_slice-eco drc-reach-hma_tile-eco
+drc-reach: drc-reach-hma_slice-eco drc-reach-hma_tile-eco
+drc-reach-hma_slice-eco drc-reach-hma_tile-eco: drc-reach-%: $(ECO_SLICE)/final.gds $(ECO_TILE)/final.gds
+	@failed=""; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml --only drc --seed $$seed -j $(DRC_REACH_JOBS) \
+	    --out build/signoff/drc-$*-s$$seed || failed="$$failed $$seed"; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(DRC_REACH_LAYOUT_$*) --top $(firstword $(subst -, ,$*)) \
+	  build/signoff/$* $(DRC_SEEDS:%=build/signoff/drc-$*-s%) || failed="$$failed count"; \
+	if [ -n "$$failed" ]; then echo "drc-reach-$*: missed:$$failed"; exit 1; fi
