@@ -60,6 +60,7 @@ hma_tile-eco,exceptions,12
 hma_tile-eco,hold_slack_ns,0.008639
 hma_tile-eco,max_delays_ns,0.7
 hma_tile-eco,period_ns,0.714
+hma_tile-eco,power_mw,400.89
 hma_tile-eco,setup_slack_ns,0.006103
 hma_tile-eco,synth_cells,36752
 hma_tile-eco,timed_endpoints,54132

@@ -54,7 +54,7 @@ The run ended SIGNOFF FAIL on two errors of our own making, and ``ir`` open on i
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF FAIL hma_tile-eco (not signed off): 27 passed; failed: power, levels; open: ir; not applicable: antenna, rebuilt, faults, record
 
-``power``, ``ir`` and ``levels`` read the ECO'd slice's sign-off report, and the slice's run was started again with ``--record`` (run slice-eco-2) beside this one, so its folder was empty when they looked (``error run: macro.report: there is no file build/signoff/hma_slice-eco/report.json``). Once run slice-eco-2 had ended, the three checks ran again on their own on the same layout: ``power`` passes (400.9 mW), ``levels`` passes, and ``ir`` is open with its 'tool:' row (4.73% on VDD and 4.71% on VSS at the slice centres). The tile's ECO therefore has every check passed or open on that row, but not in one run; a single full run is still to be made. The ``--record`` of this run wrote 16 figures to ``runs/signoff.csv`` without the power figure.
+``power``, ``ir`` and ``levels`` read the ECO'd slice's sign-off report, and the slice's run was started again with ``--record`` (run slice-eco-2) beside this one, so its folder was empty when they looked (``error run: macro.report: there is no file build/signoff/hma_slice-eco/report.json``). Once run slice-eco-2 had ended, the three checks ran again on their own on the same layout: ``power`` passes (400.9 mW), ``levels`` passes, and ``ir`` is open with its 'tool:' row (4.73% on VDD and 4.71% on VSS at the slice centres). The tile's ECO therefore has every check passed or open on that row, but not in one run; a single full run is still to be made. The ``--record`` of this run wrote 16 figures to ``runs/signoff.csv`` without the power figure. The power figure was added afterwards by ``signoff run signoff/hma_tile-eco.toml --only power,record --record -j 4`` on the same layout at commit 0a3b073, which keeps the other 16 rows and wrote ``power_mw`` = 400.89 (``SIGNOFF PARTIAL``: power passed, record not applicable as it wrote).
 
 Project checks, updated kit
 ---------------------------
