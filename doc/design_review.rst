@@ -1,7 +1,7 @@
 Faille-HMA design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second round of cases was read from the plan and the requirements alone. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (Faille-HMA test plan).
+The plan's design review, made before design work from the requirements and the plan alone, works concrete cases through the plan and lists the faults that they show. A second round of cases was read from the plan and the requirements alone. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (Faille-HMA test plan).
 
 Ordinary operation
 ------------------

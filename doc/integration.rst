@@ -95,7 +95,7 @@ The SDC files are written by the timer after reading each mode's constraints on 
 Liberty against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We compared the tile's Liberty with flat timing of the same mesh ports, with both levels' netlists and SPEF read together (``make handoff-arcs`` on the frozen layouts). The view's arcs are read at the clock and port slews and the 3 fF load of flat timing. The flat value is taken from the slack against the 290 ps budget, without the clock uncertainty, and counts from the clock arrival at the budgets' reference register, as the constraints do.
+``make handoff-arcs`` compares the tile's Liberty with flat timing of the same mesh ports, with both levels' netlists and SPEF read together (the table is from the frozen layouts). The view's arcs are read at the clock and port slews and the 3 fF load of flat timing. The flat value is taken from the slack against the 290 ps budget, without the clock uncertainty, and counts from the clock arrival at the budgets' reference register, as the constraints do.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Faille-HMA protocol model checking
 ==================================
 
-The ordering and credit rules of the mesh link are checked in two Murphi models before the scheduler RTL is written. The message model (``murphi/hma_messages.m``) fires one rule per message and covers the packets, the credit loops, framing, both resets and the register handshake. The scheduler model (``murphi/hma_scheduler.m``) fires one rule per core cycle and covers the receive queues, the two engines, the write buffer, the transmit queue and the ACC barrier. Both are checked by Rumur, which writes a C verifier that we compile and run on 4 threads.
+The ordering and credit rules of the mesh link are checked in two Murphi models before the scheduler RTL is written. The message model (``murphi/hma_messages.m``) fires one rule per message and covers the packets, the credit loops, framing, both resets and the register handshake. The scheduler model (``murphi/hma_scheduler.m``) fires one rule per core cycle and covers the receive queues, the two engines, the write buffer, the transmit queue and the ACC barrier. Both are checked by Rumur, which writes a C verifier that is compiled and run on 4 threads.
 
 Each model takes its sizes and rule variants from constants at its top. A value of 1 for a rule variant is the rule set in force. A run either checks a configuration (it must pass) or sets one variant to 0 to show that the rule is needed (it must fail with the named error). ``make model`` runs them all into ``build/model`` and fails if any run gives another result, times out (300 s) or cannot run. It needs ``rumur`` (Debian package ``rumur``) and a C compiler. The verifier is built with ``cc -O2 -mcx16 -lpthread``.
 
@@ -157,7 +157,7 @@ Write buffer overflow
 
 The first version of the model issued a READ's line 0 in its head cycle, so one-line READs of one bank took that bank in consecutive cycles. In the bank_burst sequence an ACC holds a three-line WRITE (banks 0, 1, 0) and three one-line READs of bank 0. When ACC_DONE is queued both engines start in the same cycle, the READs take bank 0 in three consecutive cycles, and the write engine's third line finds two lines already waiting. That model was fixed with a write buffer of two lines and a write engine that took no data flit in a cycle that started with two lines buffered.
 
-The RTL gives a READ's head a slot of its own and issues line 0 in the next cycle, so its read engine never takes one bank in two cycles running, and the buffer's second place never loaded in the bench (coverage exclusion of run coverage-1). We brought the model's read engine to that timing and its write port to the RTL's order, in which a new line whose bank is free passes a buffered line of the other bank. With a buffer of one line and no stall, bank_burst, one_word_lines and the free runs pass. A buffered line that loses its bank was parked in the cycle before, so the next data line of its WRITE lies in the other bank and is written past it.
+The RTL gives a READ's head a slot of its own and issues line 0 in the next cycle, so its read engine never takes one bank in two cycles running, and the buffer's second place never loaded in the bench (coverage exclusion of run coverage-1). The model's read engine was brought to that timing and its write port to the RTL's order, in which a new line whose bank is free passes a buffered line of the other bank. With a buffer of one line and no stall, bank_burst, one_word_lines and the free runs pass. A buffered line that loses its bank was parked in the cycle before, so the next data line of its WRITE lies in the other bank and is written past it.
 
 The run line_with_head issues line 0 in the head cycle again (``HEAD_OWN_CYCLE`` = 0) on the bank_burst sequence, and the one-line buffer overflows within a second (151 to 307 states, as the threads' search order varies). The head's own cycle is therefore the rule that one line relies on. The RTL's write buffer was cut to one line after these runs (Faille-HMA design review, O2).
 
@@ -166,7 +166,7 @@ Transmit arbitration
 
 The rules say nothing about who gets the transmit queue when a READ_DATA and a single-flit response (WRITE_ACK, ERROR, ACC_DONE) both want it. With a fixed priority among producers that have room, the read engine, which needs room for two entries, is passed by every WRITE_ACK that finds one free entry. The trace has 4 requests (WRITE, READ of 2 lines, READ, WRITE) with the router holding its credits, and the second READ is passed by both WRITE_ACKs. With a stream of WRITEs the READ starves. The opposite priority starves the WRITE_ACKs behind a stream of READs.
 
-We let the two producers take turns at packet boundaries. The one whose turn it is keeps it until it has room, and the other waits meanwhile. A single-flit response never enters between a READ_DATA head and its data flits. Turns cost no cycle when both have room.
+The two producers take turns at packet boundaries. The one whose turn it is keeps it until it has room, and the other waits meanwhile. A single-flit response never enters between a READ_DATA head and its data flits. Turns cost no cycle when both have room.
 
 Overlap check scope
 ~~~~~~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ Overlap check scope
 Stamp wrap
 ~~~~~~~~~~
 
-With stamps compared as plain numbers, a stamp counter that wraps makes the younger request look older. The trace is ACC (stamp 6), ACC (stamp 7), WRITE (stamp 0): the WRITE appears older than the second ACC and may start before it. Stamps must be compared modulo their range, with a the older of a and b when ``(b - a) mod 2^n`` lies between 1 and ``2^(n-1) - 1``. That holds while no two live stamps are ``2^(n-1)`` or more apart. A request waits only for older requests, the transmit port (at most one turn) or its own data flits, and requests behind it hold receive credits, so live stamps stay within about RX_CREDITS + 4 of each other. We propose 6-bit stamps, with an RTL assertion on the distance.
+With stamps compared as plain numbers, a stamp counter that wraps makes the younger request look older. The trace is ACC (stamp 6), ACC (stamp 7), WRITE (stamp 0): the WRITE appears older than the second ACC and may start before it. Stamps must be compared modulo their range, with a the older of a and b when ``(b - a) mod 2^n`` lies between 1 and ``2^(n-1) - 1``. That holds while no two live stamps are ``2^(n-1)`` or more apart. A request waits only for older requests, the transmit port (at most one turn) or its own data flits, and requests behind it hold receive credits, so live stamps stay within about RX_CREDITS + 4 of each other. The fix is 6-bit stamps, with an RTL assertion on the distance.
 
 Transmit queue depth
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,14 +186,14 @@ With the read pipeline at 2 cycles and a transmit queue of 2, a READ of 2 lines 
 Missed core reset
 ~~~~~~~~~~~~~~~~~
 
-The fabric side pushes the committed set again when it sees the core reset end. A core reset of the minimum 4 cycles at the pin is 3 to 5 cycles at the synchronizer output, as short as 2.1 ns, less than one fabric cycle (2.5 ns). The fabric's synchronizer can miss it. In the trace the fabric samples the core's status only after the reset, sees nothing to push, and the ACC that follows waits for core_loaded forever. We keep the rule and add one: when no push is pending or in flight and the fabric's synchronized core_loaded is 0, it marks the committed set for a push.
+The fabric side pushes the committed set again when it sees the core reset end. A core reset of the minimum 4 cycles at the pin is 3 to 5 cycles at the synchronizer output, as short as 2.1 ns, less than one fabric cycle (2.5 ns). The fabric's synchronizer can miss it. In the trace the fabric samples the core's status only after the reset, sees nothing to push, and the ACC that follows waits for core_loaded forever. The rule stays, and one is added: when no push is pending or in flight and the fabric's synchronized core_loaded is 0, it marks the committed set for a push.
 
 Core reset during a push
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset that clears the core's ack and req synchronizer breaks the four-phase handshake. In the trace, a push has been acknowledged and the fabric is about to drop req when the core reset comes. After the reset the core samples the old req, loads the holding register again and raises ack. The fabric meanwhile has seen ack low during the reset, counts the push as done and starts the next push, changing the holding register while the core is loading it. Carried further, the fabric takes that stale ack as the answer to the new push, software reads update_pending = 0, and an ACC runs on the older set.
 
-We let the core's ack follow its synchronized req while the core is in reset, and keep the req synchronizer running through it. A push in flight then ends without a load, and the fabric pushes again because core_loaded is 0. No load can start after a core reset without a new req.
+The core's ack follows its synchronized req while the core is in reset, and keep the req synchronizer running through it. A push in flight then ends without a load, and the fabric pushes again because core_loaded is 0. No load can start after a core reset without a new req.
 
 Fabric reset during a push
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,7 +59,7 @@ Every flop is swapped for its scan twin before the outline is sized, so the heig
      - 8,712.0
      - 3.8%
 
-Run slice-c8-1 placed at 62.1% of its rows. We take an allowance of 4%, a little over the growth of both runs, so the placed slice needs 8,393.4 x 1.04 / 0.63 = 13,856 um² of rows, which over the core width is 79.74 um. The core height is then:
+Run slice-c8-1 placed at 62.1% of its rows. The allowance is 4%, a little over the growth of both runs, so the placed slice needs 8,393.4 x 1.04 / 0.63 = 13,856 um² of rows, which over the core width is 79.74 um. The core height is then:
 
 - 42 um for the SRAM row,
 - 2 um of keep-out between the SRAMs and the first row above them,

@@ -150,18 +150,18 @@ Over the slices pdngen leaves M5 to M7 out: the slice's own M5 straps are its su
 Bumps
 ~~~~~
 
-The chip's bumps sit over the tile at a 40 um pitch for each rail, VDD and VSS in a checkerboard centred on the tile, in 20 columns and 21 rows at 20 um steps, which gives 110 VDD and 100 VSS bumps. Of the checkerboard's two phases the one that gives the scarcer rail more bumps is taken. The column count is even, so each rail has one of the two edge columns. With the odd count of 19 that we had first, VDD took both edge columns, and the hub along the west edge, which draws most of the tile's own power, had no VSS bump within 27 um. The tile's own cells then read 1.73% on VSS against 1.37% on VDD (run tile-final-2). Each bump is modelled as feed points on the M9 straps of its own net under its 16 um pad, four points 4 um apart on each strap. Because each net repeats every 8 um on M9, every pad covers two straps of its net wherever the bump lattice falls. ``scripts/tile_bumps.py`` reads the points off the tile's DEF and writes them as the drop analysis' power sources, and with ``--check`` fails when the listed sources no longer match the grid.
+The chip's bumps sit over the tile at a 40 um pitch for each rail, VDD and VSS in a checkerboard centred on the tile, in 20 columns and 21 rows at 20 um steps, which gives 110 VDD and 100 VSS bumps. Of the checkerboard's two phases the one that gives the scarcer rail more bumps is taken. The column count is even, so each rail has one of the two edge columns. With the odd count of 19 of the first bump map, VDD took both edge columns, and the hub along the west edge, which draws most of the tile's own power, had no VSS bump within 27 um. The tile's own cells then read 1.73% on VSS against 1.37% on VDD (run tile-final-2). Each bump is modelled as feed points on the M9 straps of its own net under its 16 um pad, four points 4 um apart on each strap. Because each net repeats every 8 um on M9, every pad covers two straps of its net wherever the bump lattice falls. ``scripts/tile_bumps.py`` reads the points off the tile's DEF and writes them as the drop analysis' power sources, and with ``--check`` fails when the listed sources no longer match the grid.
 
 Strap width
 ~~~~~~~~~~~
 
-The tile keeps 2% of the 3% static drop (14 mV at 0.7 V), and we size the M8 and M9 straps with 10% headroom on the power, because the kit update raises power after the grid is frozen.
+The tile keeps 2% of the 3% static drop (14 mV at 0.7 V), and the M8 and M9 straps are sized with 10% headroom on the power, because the kit update raises power after the grid is frozen.
 
 - Power: 0.5 W at TT (the upper end of the first estimate), 10% more for headroom, 0.55 W. That is 0.79 A per rail, 4.8 A/mm² over the tile, and 7.9 mA for each of the 100 VSS bumps.
 - Of the 0.5 W the 48 SRAMs take 187 mW at every-cycle access, and the rest follows the cell counts, so a slice draws about 76 mW and the hub about 50 mW, or 84 mW and 55 mW with the headroom.
 - M8 and M9 have 0.4 ohm a square in the drop analysis. A net with straps of width w every 8 um has 3.2 / w ohm a square along them, on M9 in y and on M8 in x.
 - A lattice of feed pads of radius a = 9 um with pitch p = 40 um over a uniformly loaded sheet drops by I R / 2 pi (ln(b / a) - 1/2 + a² / 2b²) from pad to the far corner, with b = p / sqrt(pi) = 22.6 um, which is 0.080 I R.
-- We give this spread a quarter of the budget, 3.5 mV, which needs R of 5.5 ohm a square at most and w of 0.58 um at least. We take 1.0 um, which keeps the spread at 2 mV and leaves room for the uneven power of the slices' SRAM rows.
+- This spread gets a quarter of the budget, 3.5 mV, which needs R of 5.5 ohm a square at most and w of 0.58 um at least. The straps take 1.0 um, which keeps the spread at 2 mV and leaves room for the uneven power of the slices' SRAM rows.
 
 With 1.0 um straps the rest of the path, estimated in the same way, is:
 
