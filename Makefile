@@ -150,12 +150,16 @@ include flow/handoff.mk
 # branch starts from the frozen databases, runs the kit-update ECO of both
 # levels, its sign-off and the same checks on it with the updated kit. The
 # branches share only what is built before they start. The ECO branch is the
-# longer, so it gets more of the sign-off command's cores. Every step runs,
-# and a listed miss still fails here.
+# longer, so it gets more of the sign-off command's cores. The tile's two
+# sign-off runs and the two sets of checks on the tile take one at a time
+# (SIGNOFF_LOCK): two of them side by side outgrew the machine's 47 GB, and
+# the kernel killed a routing check of one. Every step runs, and a listed
+# miss still fails here.
 .PHONY: signoff signoff-frozen signoff-eco checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ECO_JOBS ?= 8
+SIGNOFF_LOCK = flock build/logs/tile.lock
 signoff: gds hma_slice-views kit-update
 	@mkdir -p build/logs; \
 	echo "signoff: frozen branch in build/logs/signoff-frozen.log, ECO branch in build/logs/signoff-eco.log"; \
@@ -170,16 +174,16 @@ signoff: gds hma_slice-views kit-update
 signoff-frozen: gds hma_slice-views
 	@failed=""; \
 	signoff run signoff/hma_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_slice"; \
-	signoff run signoff/hma_tile.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_tile"; \
-	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(SIGNOFF_LOCK) signoff run signoff/hma_tile.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_tile"; \
+	$(SIGNOFF_LOCK) $(MAKE) -k checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-frozen: missed:$$failed"; exit 1; fi
 
 signoff-eco: gds hma_slice-views kit-update
 	@failed=""; \
 	if $(MAKE) kit-eco; then \
 	  signoff run signoff/hma_slice-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_slice-eco"; \
-	  signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_tile-eco"; \
-	  $(MAKE) kit-eco-checks || failed="$$failed kit-eco-checks"; \
+	  $(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_tile-eco"; \
+	  $(SIGNOFF_LOCK) $(MAKE) kit-eco-checks || failed="$$failed kit-eco-checks"; \
 	  $(MAKE) kit-eco-equiv || failed="$$failed kit-eco-equiv"; \
 	else failed="$$failed kit-eco"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: missed:$$failed"; exit 1; fi
