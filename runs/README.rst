@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2 and tile-eco-1 (whose power figure is missing, see its record), which later sign-off runs are held to.
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2 and tile-eco-1 (whose power figure was added by a later run on the same layout, see its record), which later sign-off runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (344 of 1,720 windows)
      - 9,283
      - 60,333 placed
+   * - release-1
+     - 684e248
+     - both, frozen and ECO'd, from a clean checkout
+     - make signoff: slice PASS and tile OPEN (ir on its 'tool:' row) frozen and ECO'd; every project check passes but the listed SRAM power; DRC seeds 2 to 5 (slice) and 2, 3 (tile) pass
+     - frozen +29.0 slice, +15.2 tile, +11.1 flat; ECO +11.2 slice, +6.1 tile, +4.8 flat
+     - 0
+     - frozen +7.1 slice, +10.1 tile; ECO +10.8, +8.6
+     - 0
+     - 0 (slice 131 of 234 windows over five runs)
+     - 8,966 and 8,881 frozen; 9,000 and 9,283 ECO
+     - 41,895 and 36,752 synthesized
