@@ -82,7 +82,7 @@ Limits, errors and mode changes
      - In scan shift, ``mesh_tx_valid`` and ``mesh_rx_credit`` toggle with scan data and the router counts false credits.
      - minor
      - Both held low while ``test_mode`` is 1; the link is reset after test mode.
-     - ``+test=reset_core`` (outputs in test mode); scan shift simulation (not built yet)
+     - ``+test=reset_core`` (outputs in test mode); scan flush simulation ``make simcheck`` on the frozen and the ECO'd netlists: 0 test-mode output violations (run release-1)
 
 Budgets
 -------
@@ -110,7 +110,7 @@ Budgets
      - At 2.3 to 3.8 W/mm² a 50 um bump pitch gives 1.8 to 3.0% drop, over the tile's 2% share.
      - serious
      - 40 um bump pitch per rail, feed points under each pad, straps sized for 2% with 10% headroom.
-     - sign-off ir at both levels with the tile's bumps as sources (110 VDD and 100 VSS since run tile-drop-1): slice 0.41% (run slice-final-3); tile, run tile-final-4: the sign-off analysis charges each slice at one node at its centre and reads 4.7% there, **open** with a 'tool:' reason; the stand-in check ``make tile-drop-standin`` reads 1.70% on VDD and 1.69% on VSS at the slice pins and 0.94% and 1.30% at the tile's cells, and 2.11% with the slice's own drop added (runs tile-drop-1, tile-final-4)
+     - sign-off ir at both levels with the tile's bumps as sources (110 VDD and 100 VSS since run tile-drop-1): slice 0.41% (runs slice-final-3 and release-1); tile, runs tile-final-4 and release-1: the sign-off analysis charges each slice at one node at its centre and reads 4.7% there, **open** with a 'tool:' reason; the stand-in check ``make tile-drop-standin`` reads 1.70% on VDD and 1.69% on VSS at the slice pins and 0.94% and 1.30% at the tile's cells, and 2.11% with the slice's own drop added (runs tile-drop-1, tile-final-4)
    * - B4
      - The trunk on M7 (vertical), a missing root-to-hub leg and a 150 ps slice tree gave 700 ps of insertion against 650.
      - serious

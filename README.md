@@ -6,13 +6,41 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ![The routed slice: eight SRAMs in back-to-back pairs along the south edge, with the MAC columns, operand feed and bank control above them (run slice-final-1)](doc/images/slice_layout.png)
 
-**Status: sign-off freeze, not signed off at the tile.** The slice signs off (SIGNOFF PASS, run slice-final-3). The tile ends SIGNOFF OPEN (run tile-final-4): 28 checks pass, and only the drop analysis is open, on a row of `signoff/pending` whose reason starts with 'tool:'. That analysis charges each hardened slice's whole current at one node at the slice's centre and reads 4.7% there against 2%. The project's stand-in check (`make tile-drop-standin`) spreads each slice's current over its supply pins as the slice's own sign-off run places its power, and passes: 1.70% on VDD and 1.69% on VSS at the slice pins, 0.94% and 1.30% at the tile's own cells, and 2.11% with the slice's own worst drop added, against 3%. Every project check passes except the SRAM every-cycle power, which the platform's view sets (3.90 mW against 3 mW, listed). The kit-update ECO of both levels (below) signs off at the slice (run slice-eco-2). At the tile every check passes or is open on the same drop analysis, whose stand-in passes, but not yet in one run: the full run (tile-eco-1) errored in power and levels while the slice's run was being rewritten beside it, and those checks passed when run again on their own. Every figure below names the run that made it (records in `runs/`).
+## Status: release 1.0
+
+Release 1.0 is commit 684e248, run through `make signoff` from a clean checkout (run release-1, which rebuilt both levels to GDS, the frozen design and then the kit-update ECO). The commits after it add that run's record and these notes, and change no design, flow or sign-off input.
+
+| level | frozen design, kit as installed | ECO'd design, updated kit |
+|---|---|---|
+| slice (`hma_slice`) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| tile (`hma_tile`) | SIGNOFF OPEN: 29 checks pass, only `ir` open on its 'tool:' row; the stand-in passes | SIGNOFF OPEN: 30 checks pass, only `ir` open on its 'tool:' row; the stand-in passes |
+
+All figures are from run release-1 at commit 684e248 unless a row names another run; release-1 measured every sign-off, flat-timing and project-check figure below with the same value as the earlier run that the row names (slice-final-3, tile-final-4, slice-eco-2, tile-eco-1), and its DEFs are byte-identical to theirs.
+
+What stays open, and why:
+
+- **Tile static drop (`ir`), 'tool:' row.** The sign-off analysis charges each hardened slice's whole current at one node at its centre and reads 4.69% (frozen) and 4.73% (ECO'd) there against 2%. The stand-in check (`make tile-drop-standin`) spreads each slice's current over its supply pins as the slice's own sign-off places it and passes: 1.70% at the slice pins, 0.94% to 0.96% at the tile's cells, 2.11% to 2.13% with the slice's own drop, against 2% and 3%. The analysis was tried again in release-1 with sign-off 1.6d and reads the same.
+- **SRAM every-cycle power, missed and listed.** 3.90 mW per SRAM against 3 mW, set by the platform's view (below). It is the one project check that misses, so `make signoff` ends with an error on it alone.
+- **DRC is sampled.** Each run checks 47 of 234 windows at the slice and 344 of 1,720 at the tile. Further seeds on the ECO'd layouts found no violation; together they reach 131 of the slice's 234 windows; the tile's distinct count is not known (the counting script can't place windows over the slices) (run release-1).
+- **SRAMs are black boxes** in the GDS, DRC and LVS (traced to their LEF pins; the kit has no LVS deck, so no device is extracted).
+
+Known weaknesses: the slice's 63% utilization is met at placement (62.7%) and not after the clock tree and hold repair (64.8%, run slice-final-1); the ECO'd clock insertion is 637.0 ps, 13 ps under its limit; the ECO's setup repair also moved 1,161 cells that it did not resize; one set of RC rules serves the slow and fast corners, so the SPEF per corner is one extraction; the directed bench run does not read back the O2 lines written from the write buffer; one mutant of 30 and one of 20 control mutants survive at each level.
+
+### Release notes 1.0
+
+- Both levels built from RTL to GDS by `make gds`, the frozen design signed off at the slice and open only on the tile's 'tool:' drop row.
+- The kit-update ECO (`eco/`): every banned instance replaced (slice 2,021 SLVT minimum-drive and 53 four-input AOI/OAI, tile 2,440 and 4,046, none after), timing, slew and hold repaired on the updated extraction, frozen items unchanged and checked, netlists proved equal to the RTL.
+- `make handoff`: the hand-off views of the frozen and the ECO'd design, listed with corner and use in `doc/integration.rst`, with the tile's Liberty port arcs compared to flat timing.
+- `make signoff` runs the whole flow and every check from a clean checkout in about 80 minutes on 15 cores; the tile-level runs take turns to stay within 47 GB.
+- `make drc-reach`: further DRC seeds on the ECO'd layouts.
 
 **Sign-off freeze.** The design is frozen for sign-off at commit 6aff9d5. From there on the RTL, the constraints and the flow scripts stay as they are, so that `make gds` rebuilds the frozen databases, and the kit-update ECO lives in `eco/`. The frozen layouts are those of runs slice-final-3 (the slice's layout of run slice-final-1) and tile-final-4. The kit update's effect on them was measured before the freeze (run kit-study-1).
 
 **RTL freeze.** The RTL was frozen at commit 5846193, with two later changes, each for a reason from a report or a review. The tile's RTL wires the slices' scan chains from `scan_in` through the six slices to `scan_out`, because the sign-off's equivalence of run tile-final-1 found 48 slice scan inputs that the RTL tied to 0 and the layout stitched into the tile's chains (`rtl/hma_tile.sv` alone). The scheduler's write buffer went from two places to one, because its second place never loaded (it was excluded from coverage in run coverage-1) and the scheduler model passes with one place (design review O2). The slice's RTL and netlist are unchanged since the freeze. The outlines are derived in `doc/spec.rst` (Floorplan): the slice is 175.932 x 128.250 um (22,563 um²) and the tile 394.524 x 421.200 um (166,174 um²), one 0.432 um hub step narrower than at the RTL freeze since the scheduler lost its second buffer place.
 
 ## Targets
+
+Runs and their commits (records in `runs/`): release-1 684e248; slice-final-1 02a22c5; slice-final-3 and tile-final-4 a4cc8cc; kit-study-1 4fcbd35; slice-eco-1 and slice-eco-2 1e17fe4; tile-eco-1 9767e5d (its ECO at 74c063d); sram-view reads the platform's view and was measured again by release-1 (3.896 mW).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,7 +73,7 @@ After the freeze the kit update bans every SLVT cell at the minimum drive of its
 
 | figure | slice | tile | run |
 |---|---|---|---|
-| verdict | SIGNOFF PASS | SIGNOFF FAIL on two errors of the run (power and levels read the slice's run while it was rewritten); both pass when run again, ir open with its 'tool:' row | slice-eco-2, tile-eco-1 |
+| verdict | SIGNOFF PASS | SIGNOFF OPEN, only ir open on its 'tool:' row (run tile-eco-1 had failed on two errors of its own making) | release-1 (684e248) |
 | banned instances before (SLVT minimum drive, four-input AOI and OAI) | 2,021 and 53 | 2,440 and 4,046 | kit-study-1 |
 | banned instances after | 0 | 0 | slice-eco-1, tile-eco-1 |
 | cells added, removed, resized, moved; nets rerouted | 311, 53, 2,277, 189; 6,078 | 9,483, 4,046, 4,023, 2,197; 28,655 | slice-eco-1, tile-eco-1 |
@@ -56,8 +84,8 @@ After the freeze the kit update bans every SLVT cell at the minimum drive of its
 | SLVT share | 4.3% | 12.3% | tile-eco-1 |
 | power | 59.68 mW | 400.9 mW | slice-eco-2, tile-eco-1 |
 | static drop | 0.43% (limit 1%) | sign-off 4.7% at the slice centres, open with its 'tool:' row; stand-in 1.70% on VDD and 1.68% on VSS at the slice pins, 2.13% with the slice's own | slice-eco-2, tile-eco-1 |
-| equivalence with the RTL | proved | proved | slice-eco-1 |
-| scan flush, four-state reset | pass | pass | tile-eco-1 |
+| equivalence with the RTL | proved | proved | slice-eco-1, release-1 |
+| scan flush, four-state reset | pass | pass | tile-eco-1, release-1 |
 
 ## Building and testing
 
@@ -65,9 +93,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 26 steps and closes with `N passed, N failed`.
+It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 27 steps and closes with `N passed, N failed`.
 
-`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). It then runs the kit-update ECO of both levels, their sign-off, the same checks on them with the updated kit, the frozen-item and banned-cell checks and the equivalence proofs. Every step runs, and any miss fails it. It has not yet been run in one piece from a clean checkout. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make handoff` (the hand-off views of the frozen and the ECO'd design, listed in `doc/integration.rst`), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
+`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). It then runs the kit-update ECO of both levels, their sign-off, the same checks on them with the updated kit, the frozen-item and banned-cell checks and the equivalence proofs. Every step runs, and any miss fails it, the listed SRAM power included. The tile's sign-off runs and check sets take turns, since two side by side outgrew 47 GB. Run release-1 ran it in one piece from a clean checkout at commit 684e248 in about 80 minutes. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make drc-reach` (further DRC seeds on the ECO'd layouts, and the windows checked in all), `make handoff` (the hand-off views of the frozen and the ECO'd design, listed in `doc/integration.rst`), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst` (which also says which tool runs each step), OpenROAD (pictures), KLayout with its Python module (GDS), Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and Debian's `rumur` for `make model`. `.ci/run` installs pytest and make. OpenROAD also extracts the routed layouts (see `tools/README.rst`).
 
