@@ -141,6 +141,7 @@ include checks/timing.mk
 include checks/power.mk
 include eco/eco.mk
 include flow/handoff.mk
+include eco/v1.1/release.mk
 
 # SIGN-OFF, outside CI
 # Both levels from their sources to GDS, then two branches side by side,
