@@ -3,6 +3,8 @@ Faille-HMA interface
 
 Faille-HMA is seen from outside through four interfaces: the mesh receive link, the mesh transmit link, the AHB-Lite register port and the interrupt. This document gives what is seen at each of them, fully enough to verify the tile from its ports. Sizes and codes are those of ``hma_pkg``.
 
+Releases 1.0 and 1.1 differ only in how the register port answers a transfer that it cannot carry out. Where a rule of the register port belongs to one release, it names that release. Every other rule holds for both.
+
 Ports
 -----
 
@@ -268,9 +270,9 @@ On an idle tile with transmit credits available, the head of a READ_DATA respons
 Register port
 -------------
 
-The register port is an AHB-Lite slave on ``clk_fabric``, with 32-bit registers at word offsets of ``ahb_haddr[11:0]``. Transfers have no wait states, and ``ahb_hresp`` is always OKAY. Only word transfers (``ahb_hsize`` = 2) write; narrower writes are ignored. Unmapped offsets read 0 and ignore writes. Bits outside the listed fields read 0 and are not stored. ``ahb_hburst`` and ``ahb_hprot`` are not used.
+The register port is an AHB-Lite slave on ``clk_fabric``, with 32-bit registers at word offsets of ``ahb_haddr[11:0]``. Bits outside the listed fields read 0 and are not stored. ``ahb_hburst`` and ``ahb_hprot`` are not used. The bridge must return ``ahb_hreadyout`` on ``ahb_hready``, because this port has no other slave.
 
-``ahb_hreadyout`` is 0 while the register block is in reset, from the fabric reset's assertion at the synchronizer output until its release, so no transfer is accepted then. The bridge must return ``ahb_hreadyout`` on ``ahb_hready``, because this port has no other slave.
+In release 1.0 every transfer is answered with OKAY, and one that the port cannot carry out is ignored. In release 1.1 such a transfer is refused with the AHB-Lite ERROR response, so that software learns of the bad access.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -344,6 +346,107 @@ The array never sees a half-written set. A write of 1 to COMMIT copies the stage
 - During a core reset the core's acknowledge follows its synchronized request, so a transfer caught by the reset still completes its handshake.
 - After a fabric reset the committed set is the reset set (scratchpad mode), and it is pushed once the fabric reset ends. This relies on the minimum fabric reset of 4 fabric cycles outlasting the core's answer to a falling request (3 core cycles).
 
+Responses
+~~~~~~~~~
+
+A transfer is a cycle with ``ahb_hsel`` = 1, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` = 1. The register is chosen by ``ahb_haddr[11:2]``. The ten offsets of the register table (0x000 to 0x024), COMMIT included, are mapped, and every other offset is unmapped.
+
+.. list-table:: Responses by release
+   :header-rows: 1
+
+   * - cycle or transfer
+     - release 1.0
+     - release 1.1
+   * - IDLE or BUSY cycle, or a cycle with ``ahb_hsel`` = 0
+     - OKAY, no wait state
+     - OKAY, no wait state
+   * - read of any size from a mapped offset
+     - OKAY, no wait state
+     - OKAY, no wait state
+   * - word write (``ahb_hsize`` = 2) to an RW, RW1C or WO register
+     - OKAY, no wait state, written
+     - OKAY, no wait state, written
+   * - write of any other size to a mapped offset
+     - OKAY, no wait state, ignored
+     - refused
+   * - write to STATUS, DROPPED or ID
+     - OKAY, no wait state, ignored
+     - refused
+   * - read from an unmapped offset
+     - OKAY, no wait state, reads 0
+     - refused
+   * - write to an unmapped offset
+     - OKAY, no wait state, ignored
+     - refused
+
+In release 1.1 a refused transfer gets the two-cycle ERROR response and changes no register. The refusal is decided from the address phase, and the block registers the ERROR's first cycle at the clock edge that accepts the refused transfer. The master therefore sees the response in these cycles of the data phase:
+
+.. list-table:: ERROR response, release 1.1
+   :header-rows: 1
+
+   * - data phase cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+   * - first
+     - 0
+     - ERROR
+   * - second
+     - 1
+     - ERROR
+
+The read data of a refused read are not to be used.
+
+Fabric reset
+~~~~~~~~~~~~
+
+In this section the fabric reset is the reset at the synchronizer output (see Clocks and resets), which follows the pin ``rst_fabric_n`` by two to three fabric cycles.
+
+In release 1.0, ``ahb_hreadyout`` is 0 while the register block is in reset, from the fabric reset's assertion until its release, and at no other time, so no transfer is accepted then.
+
+In both releases a transfer in progress when the fabric reset is asserted, before any ERROR cycle, is lost whatever its kind. Its data phase waits through the reset with ``ahb_hreadyout`` low, completes with OKAY after the release and changes no register.
+
+Release 1.1 adds these rules:
+
+- ``ahb_hreadyout`` is 0 in the first cycle of every ERROR as well as in reset.
+- An ERROR is never cut short. Once its first cycle has shown, its second cycle follows even if the fabric reset is asserted in between, and ``ahb_hreadyout`` falls one cycle later.
+- A transfer whose address phase is accepted in such a second cycle, with the fabric reset already asserted, is lost in the same way.
+- A transfer presented in the first cycle after the fabric reset ends is answered normally, and a refused one gets its ERROR.
+
+In both releases no control output of the register port (``ahb_hreadyout``, ``ahb_hresp``, ``irq``) is unknown after reset.
+
+Release 1.0 rules replaced in 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.0 documents state the rules below, which hold for release 1.0 only. In release 1.1 the rules of Responses and Fabric reset above replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.0 text
+     - where it stands in release 1.0
+     - release 1.1
+   * - "Transfers have no wait states, and ``ahb_hresp`` is always OKAY."
+     - Faille-HMA interface, Register port
+     - A refused transfer gets ERROR, whose first cycle is a wait state.
+   * - "Only word transfers (``ahb_hsize`` = 2) write; narrower writes are ignored."
+     - Faille-HMA interface, Register port
+     - A write of any other size is refused.
+   * - "Unmapped offsets read 0 and ignore writes."
+     - Faille-HMA interface, Register port
+     - A read or write at an unmapped offset is refused.
+   * - Rows STATUS, DROPPED and ID of the register table, access RO. No sentence states what a write to them does. It is ignored with OKAY, which follows from RO and the first row.
+     - Faille-HMA interface, Register port
+     - The rows stay. A write to these registers is refused.
+   * - "``ahb_hreadyout`` is 0 while the register block is in reset, from the fabric reset's assertion at the synchronizer output until its release, so no transfer is accepted then."
+     - Faille-HMA interface, Register port
+     - ``ahb_hreadyout`` is also 0 in an ERROR's first cycle, and 1 in the second cycle of an ERROR that the reset overtakes.
+   * - "``ahb_hreadyout`` is 0 during a fabric reset."
+     - Faille-HMA integration notes, Register port
+     - The same exception for an ERROR that the reset overtakes.
+   * - "``ahb_hresp`` is OKAY on every transfer. ``ahb_hreadyout`` is low from the fourth fabric cycle of a fabric reset, and never falls outside one."
+     - Faille-HMA test plan, Testbench
+     - ``ahb_hresp`` is ERROR in both cycles of a refused transfer. ``ahb_hreadyout`` falls in an ERROR's first cycle, and an ERROR's second cycle can hold off its fall in a fabric reset by one cycle.
+
 Accelerator
 -----------
 
@@ -413,4 +516,6 @@ Requests that meet
    * - core reset in mid-traffic
      - requests in the tile are lost with the mesh; the first flit after the credits return is served
    * - fabric reset in mid-traffic
-     - a run in progress completes; the register port accepts its first transfer once hreadyout rises
+     - a run in progress completes; the register port accepts its first transfer once hreadyout rises at the end of the reset
+   * - fabric reset during an ERROR (release 1.1)
+     - the ERROR ends with its second cycle, then hreadyout stays low until the reset ends

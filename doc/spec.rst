@@ -370,6 +370,20 @@ The script reads a function as a family of cells of one Vt whose names share the
 
 It also raises the wire capacitance per unit length on M1 to M5 by 12% wherever the kit carries it, that is in the flow's layer RC, in the extraction rules that sign-off reads, and in the technology LEF if that holds capacitance. The ECO works on the frozen databases: it swaps banned cells for allowed ones of the same function, re-maps banned AOI and OAI gates into allowed cells, and repairs timing under the new capacitance. Outline, slice pins, macro placement, power grid and clock entry stay unchanged. After the ECO no banned cell may remain in the final layout of either level (``make banned-cells``).
 
+Release 1.1
+-----------
+
+Release 1.0 is the frozen design together with its kit-update ECO. Release 1.1 changes the register port alone. A transfer that the port cannot carry out is refused with the AHB-Lite ERROR response instead of being ignored with OKAY (Faille-HMA interface, Register port). The mesh links, the scheduler, the accelerator and the slice behave as in release 1.0.
+
+The change is a functional ECO on the released, kit-updated tile, and the 1.0 design stays as it is and stays buildable. The RTL change is kept as a patch in ``eco/v1.1``, which the build applies to a copy of the RTL, bench, model and vectors under ``build/eco2/src``, while the tree itself stays at release 1.0. The 1.1 tile is simulated with the bench and reference model of that copy. The ECO starts from the kit-updated tile's layout, with the updated kit and the kit-updated slice, which release 1.1 leaves unchanged. Its sign-off configuration (``signoff/hma_tile-eco2.toml``) holds the ports, pins, pin order and outline of that layout and its M8 and M9 grid, so the change is made in cells and signal wires only.
+
+In ``hma_regs`` the response is built as follows.
+
+- A transfer is refused when its offset lies beyond ID, or when it is a write whose size is not a word or whose offset is STATUS, DROPPED or ID. The refusal is decoded from the address phase.
+- A first register is set at the clock edge that accepts a refused transfer and holds the ERROR's first cycle. A second register copies it one cycle later and holds the second cycle. ``ahb_hresp`` is the OR of the two. ``ahb_hreadyout`` is 0 while the first is set, and otherwise 1 when the fabric reset is released or the second is set. Both outputs are therefore decoded from registers and the synchronized reset, with no path from the bus inputs.
+- The first register resets synchronously like the rest of the block. The second has no reset, so that an ERROR whose first cycle has shown ends with its second cycle even when the fabric reset is asserted in between. It takes the first register's reset value one cycle later, well inside the minimum reset of 4 fabric cycles, so neither output is unknown after reset.
+- A refused transfer changes no register without any new logic, because the write decode of release 1.0 stores nothing for it.
+
 Verification
 ------------
 
