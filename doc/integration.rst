@@ -1,7 +1,7 @@
 Faille-HMA integration notes
 ============================
 
-These notes are for the chip integration of the sixteen Faille-HMA tiles in the 8x8 mesh. What is seen at the ports is in the interface document (Faille-HMA interface).
+These notes are for the chip integration of the sixteen Faille-HMA tiles in the 8x8 mesh. What is seen at the ports is in the interface document (Faille-HMA interface). The notes hold for releases 1.0 and 1.1 alike, except where a rule names its release.
 
 Rules for the mesh
 ------------------
@@ -15,8 +15,9 @@ Rules for the mesh
 Register port
 -------------
 
-- The AHB-Lite port is a point-to-point slave. The bridge must return ``ahb_hreadyout`` on ``ahb_hready``, because ``ahb_hreadyout`` is 0 while the register block is in reset and the address phase must wait with it.
-- ``ahb_hreadyout`` is 0 during a fabric reset. An AHB-Lite slave usually drives it high in reset. Here it is held low, so that a bridge that leaves reset first cannot complete a write that the register block would lose.
+- The AHB-Lite port is a point-to-point slave. The bridge must return ``ahb_hreadyout`` on ``ahb_hready``, because ``ahb_hreadyout`` is 0 while the register block is in reset (and, from release 1.1 on, in the first cycle of an ERROR) and the address phase must wait with it.
+- ``ahb_hreadyout`` is 0 during a fabric reset. An AHB-Lite slave usually drives it high in reset. Here it is held low, so that a bridge that leaves reset first cannot complete a write that the register block would lose. In release 1.1 an ERROR that the reset overtakes still ends with its second cycle, in which ``ahb_hreadyout`` is 1 (Faille-HMA interface, Register port).
+- In release 1.0 ``ahb_hresp`` is always OKAY, so the bridge can tie its response to the master to OKAY. From release 1.1 on the tile answers a refused transfer with the two-cycle ERROR response, and the bridge must pass ``ahb_hresp`` on to the master, so that software sees the error.
 - ``irq`` is a level in the fabric domain.
 
 Pins
@@ -48,7 +49,31 @@ The tile is fed from the chip's bumps over it, one rail every 40 um, with each b
 Hand-off views
 --------------
 
-``make handoff`` writes two sets of views with the same file names: those of the frozen layouts under ``build/handoff/frozen`` and those of the kit-update ECO's layouts under ``build/handoff/eco``. The ECO's set is written with the updated kit, so its Liberty and SPEF use the updated cell views and extraction rules. ``make handoff-frozen`` and ``make handoff-eco`` build one set each, and each set ends with a ``MANIFEST`` of checksums.
+``make handoff`` writes three sets of views with the same file names, one for each released design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - release
+     - design
+     - kit
+   * - ``build/handoff/frozen``
+     - 1.0
+     - the frozen design
+     - as installed
+   * - ``build/handoff/eco``
+     - 1.0
+     - the frozen design after the kit-update ECO
+     - updated
+   * - ``build/handoff/eco2``
+     - 1.1
+     - the kit-updated tile with the register port's ERROR response
+     - updated
+
+The sets written with the updated kit use its cell views and extraction rules in their Liberty and SPEF. The slice is unchanged in release 1.1, so the slice's views in ``build/handoff/eco2`` are those of the kit update. From release 1.1 on the chip integrates the views of ``build/handoff/eco2``, and the two 1.0 sets serve the 1.0 design only. ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-eco2`` build one set each, and each set ends with a ``MANIFEST`` of checksums.
+
+Every set holds the views below.
 
 .. list-table::
    :header-rows: 1
