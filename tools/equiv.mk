@@ -28,8 +28,10 @@ define equiv_rules
 $(1)_EQUIV := build/$(1)/equiv
 
 # Another netlist can be given by EQUIV_NETLIST_LEVEL, with the folder of its
-# synthesis in EQUIV_SYNTH_LEVEL for the hints.
+# synthesis in EQUIV_SYNTH_LEVEL for the hints, and another RTL folder by
+# EQUIV_RTL_LEVEL.
 EQUIV_SYNTH_$(1) ?= build/$(1)/synth
+EQUIV_RTL_$(1) ?= rtl
 
 # Stages write their netlist beside the database, just after it.
 ifndef EQUIV_NETLIST_$(1)
@@ -44,11 +46,11 @@ $$(EQUIV_NETLIST_$(1)): build/$(1)/$$(EQUIV_STAGE_$(1)).odb
 endif
 endif
 
-$$($(1)_EQUIV)/in/ref.v: $$(RTL) tools/equiv.mk
+$$($(1)_EQUIV)/in/ref.v: $$(wildcard $$(EQUIV_RTL_$(1))/*.sv) tools/equiv.mk
 	@mkdir -p $$($(1)_EQUIV)/in
 	$$(call run_logged,$$(SYNTH) ref --top $(1) $$(EQUIV_LIBS:%=--lib %) $$(BLACK_BOXES_$(1):%=--blackbox %) \
-	  $$(EQUIV_SCAN_OUTPUTS:%=--remove-port %) --threads $$(THREADS) -I rtl -y rtl \
-	  --findings $$($(1)_EQUIV)/ref.findings -o $$@ rtl/hma_pkg.sv rtl/$(1).sv,$$($(1)_EQUIV)/ref.log)
+	  $$(EQUIV_SCAN_OUTPUTS:%=--remove-port %) --threads $$(THREADS) -I $$(EQUIV_RTL_$(1)) -y $$(EQUIV_RTL_$(1)) \
+	  --findings $$($(1)_EQUIV)/ref.findings -o $$@ $$(EQUIV_RTL_$(1))/hma_pkg.sv $$(EQUIV_RTL_$(1))/$(1).sv,$$($(1)_EQUIV)/ref.log)
 
 # The proof runs on every call, so no earlier pass stands for another
 # netlist. eqcheck refuses a path through a link and inputs in its own
