@@ -69,8 +69,9 @@ four-state: $(RESET_NETLISTS) $(SIMCHECK_SCRIPTS) $(RESET_BENCH)
 	@$(call run_bench,$(SIMCHECK)/four-state,reset_x_tb)
 	@$(SIMCHECK_PYTHON) scripts/four_state.py verdict --out $(SIMCHECK)/four-state
 
-four-state-rtl: $(RTL) designs/hma_tile.json $(SIMCHECK_SCRIPTS) $(RESET_BENCH)
-	$(SIMCHECK_PYTHON) scripts/four_state.py prepare --mode rtl --out $(SIMCHECK)/four-state-rtl
+FOUR_STATE_DESIGN ?= designs/hma_tile.json
+four-state-rtl: $(RTL) $(FOUR_STATE_DESIGN) $(SIMCHECK_SCRIPTS) $(RESET_BENCH)
+	$(SIMCHECK_PYTHON) scripts/four_state.py prepare --mode rtl --design $(FOUR_STATE_DESIGN) --out $(SIMCHECK)/four-state-rtl
 	@$(call run_bench,$(SIMCHECK)/four-state-rtl,reset_x_tb)
 	@$(SIMCHECK_PYTHON) scripts/four_state.py verdict --out $(SIMCHECK)/four-state-rtl
 

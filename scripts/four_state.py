@@ -41,7 +41,7 @@ def prepare(args):
     files = [str(out / "cells.v"), path_text(ROOT / "tb/models/fakeram_256x64.sv")]
 
     if args.mode == "rtl":
-        design = json.loads((ROOT / "designs" / f"{TILE}.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
         files += [path_text(ROOT / name) for name in design["files"]]
         record["sources"] = design["files"]
     else:
@@ -168,6 +168,7 @@ def main():
     setup = commands.add_parser("prepare")
     setup.add_argument("--mode", required=True, choices=("netlist", "rtl"))
     setup.add_argument("--netlist")
+    setup.add_argument("--design", default=f"designs/{TILE}.json", help="the design whose RTL the rtl mode reads")
     setup.add_argument("--slice-netlist")
     setup.add_argument("--out", required=True)
     setup.add_argument("--reset-cycles", type=int, default=8)
