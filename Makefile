@@ -149,14 +149,15 @@ include eco/v1.1/release.mk
 # command at the slice and then at the tile, whose levels check reads the
 # slice's run, and the project's own checks on the same layouts. The ECO
 # branch starts from the frozen databases, runs the kit-update ECO of both
-# levels, its sign-off and the same checks on it with the updated kit. The
-# branches share only what is built before they start. The ECO branch is the
-# longer, so it gets more of the sign-off command's cores. The tile's two
-# sign-off runs and the two sets of checks on the tile take one at a time
-# (SIGNOFF_LOCK): two of them side by side outgrew the machine's 47 GB, and
-# the kernel killed a routing check of one. Every step runs, and a listed
-# miss still fails here.
-.PHONY: signoff signoff-frozen signoff-eco checks
+# levels, its sign-off and the same checks on it with the updated kit, and
+# release 1.1 on the kit-updated tile beside it. The branches share only
+# what is built before they start. The ECO branch is the longer, so it gets
+# more of the sign-off command's cores. The tile's sign-off runs and the
+# sets of checks on the tile take one at a time (SIGNOFF_LOCK): two of them
+# side by side outgrew the machine's 47 GB, and the kernel killed a routing
+# check of one. The hand-off views of the three designs come last. Every
+# step runs, and a listed miss still fails here.
+.PHONY: signoff signoff-frozen signoff-eco signoff-eco2 checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ECO_JOBS ?= 8
@@ -169,6 +170,7 @@ signoff: gds hma_slice-views kit-update
 	failed=""; \
 	wait $$frozen || failed="$$failed frozen"; \
 	wait $$eco || failed="$$failed eco"; \
+	$(MAKE) handoff handoff-arcs > build/logs/handoff.log 2>&1 || failed="$$failed handoff"; \
 	grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-frozen.log build/logs/signoff-eco.log; \
 	if [ -n "$$failed" ]; then echo "signoff: missed in the branches:$$failed"; exit 1; fi
 
@@ -183,11 +185,24 @@ signoff-eco: gds hma_slice-views kit-update
 	@failed=""; \
 	if $(MAKE) kit-eco; then \
 	  signoff run signoff/hma_slice-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_slice-eco"; \
+	  $(MAKE) signoff-eco2 > build/logs/signoff-eco2.log 2>&1 & eco2=$$!; \
 	  $(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_tile-eco"; \
 	  $(SIGNOFF_LOCK) $(MAKE) kit-eco-checks || failed="$$failed kit-eco-checks"; \
 	  $(MAKE) kit-eco-equiv || failed="$$failed kit-eco-equiv"; \
+	  wait $$eco2 || failed="$$failed eco2"; \
+	  grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-eco2.log; \
 	else failed="$$failed kit-eco"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff-eco: missed:$$failed"; exit 1; fi
+
+# Release 1.1 starts once the kit-updated slice has signed off, since the
+# tile's levels check reads that run.
+signoff-eco2:
+	@failed=""; \
+	if $(MAKE) eco2-tile; then \
+	  $(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco2.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_tile-eco2"; \
+	  $(SIGNOFF_LOCK) $(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	else failed="$$failed eco2-tile"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff-eco2: missed:$$failed"; exit 1; fi
 
 # The test command: function checks, the flow at full size, the project's
 # checks on it and the equivalence proof.

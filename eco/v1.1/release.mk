@@ -118,3 +118,8 @@ eco2-checks:
 	$(MAKE) eco2-equiv || failed="$$failed eco2-equiv"; \
 	$(MAKE) eco2-changes || failed="$$failed eco2-changes"; \
 	if [ -n "$$failed" ]; then echo "eco2-checks: missed:$$failed"; exit 1; fi
+
+# HAND-OFF
+# The 1.1 tile's views, with the kit-updated slice's.
+$(eval $(call handoff_rules,eco2,$(ECO2_TILE),$(ECO_SLICE),$(UPDATED_KIT),$(UPDATED)))
+handoff: handoff-eco2
