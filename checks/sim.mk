@@ -90,9 +90,9 @@ simcheck-fault: scan-flush-fault four-state-fault
 
 # WRITE BUFFER FAULTS
 # Copies of the RTL whose scheduler drops the parked line, or holds the write
-# engine while a line is parked. The first must fail the read-back of the
-# write buffer burst scenario (run model), the second the receive credits of
-# O2 (run directed).
+# engine while a line is parked. The first must fail the read-backs of the
+# write buffer burst scenario (run model) and of the O2 lines (run directed),
+# the second the receive credits of O2 (run directed).
 BENCH_FAULT := build/tb-fault
 BENCH_FILES = $(shell $(SIMCHECK_PYTHON) -c "import json; d = json.load(open('designs/hma_tile.json')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_DROP_SED := -e 's/buf_valid <= (buf_valid \& ~buf_write) | new_park;/buf_valid <= buf_valid \& ~buf_write;/'
@@ -118,4 +118,5 @@ endef
 .PHONY: bench-write-buffer-fault
 bench-write-buffer-fault: $(RTL) designs/hma_tile.json scripts/gate_netlist.py
 	$(call bench_fault,drop,$(BENCH_DROP_SED),model,response mismatch)
+	$(call bench_fault,drop-directed,$(BENCH_DROP_SED),directed,response mismatch)
 	$(call bench_fault,stall,$(BENCH_STALL_SED),directed,receive credits per cycle)

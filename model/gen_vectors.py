@@ -1257,6 +1257,12 @@ def directed():
     run.wait()
     run.measure_end(2, require=True)
 
+    # Most O2 lines pass through the write buffer, so a parked line that is
+    # lost shows only in these reads.
+    run.note("O2 read-back")
+    run.read_all(writes, 32 * 8 + 4)
+    run.wait()
+
     # Every pair of ranges below differs in one bit of the first line, so an
     # overlap check that loses or sticks a bit of either range serializes the
     # pair. Each group is measured alone, because a lost cycle shows only
