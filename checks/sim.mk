@@ -120,3 +120,52 @@ bench-write-buffer-fault: $(RTL) designs/hma_tile.json scripts/gate_netlist.py
 	$(call bench_fault,drop,$(BENCH_DROP_SED),model,response mismatch)
 	$(call bench_fault,drop-directed,$(BENCH_DROP_SED),directed,response mismatch)
 	$(call bench_fault,stall,$(BENCH_STALL_SED),directed,receive credits per cycle)
+
+# BOOTH MULTIPLY
+# One column's multiply over every signed weight and activation pair, on the
+# RTL and on two copies of it. The copy whose digits 101 and 110 lose their
+# negative mark must fail. The copy that marks the digit 111 negative is the
+# surviving mutant, and must pass, which shows it equivalent.
+BOOTH := build/booth
+BOOTH_BENCH := tb/booth/booth_exhaustive_tb.sv
+BOOTH_FILES := hma_pkg.sv hma_clock_gate.sv hma_mac_column.sv
+BOOTH_SIGN_SED := -e 's/!(weight\[2\*digit+1\] \&\& weight\[2\*digit\])/!(weight[2*digit+1] || weight[2*digit])/'
+BOOTH_MUTANT_SED := -e 's/weight\[2\*digit+2\] \&\& !(weight\[2\*digit+1\] \&\& weight\[2\*digit\]);/weight[2*digit+2];/'
+
+# $(call booth_run,NAME,RTL_FOLDER)
+define booth_run
+	$(SIMCHECK_PYTHON) -c "import sys; sys.path.insert(0, 'scripts'); from gate_netlist import write_cell_models; write_cell_models('$(BOOTH)/$(1)/cells.v')"
+	printf '%s\n' $(BOOTH)/$(1)/cells.v $(addprefix $(2)/,$(BOOTH_FILES)) $(BOOTH_BENCH) > $(BOOTH)/$(1)/files.f
+	@$(call run_bench,$(BOOTH)/$(1),booth_exhaustive_tb)
+endef
+
+# $(call booth_copy,NAME,SED)
+define booth_copy
+	rm -rf $(BOOTH)/$(1) && mkdir -p $(BOOTH)/$(1)/rtl
+	cp rtl/*.sv $(BOOTH)/$(1)/rtl/
+	sed -i $(2) $(BOOTH)/$(1)/rtl/hma_mac_column.sv
+	@! cmp -s rtl/hma_mac_column.sv $(BOOTH)/$(1)/rtl/hma_mac_column.sv || { echo "booth $(1): the copy is unchanged"; exit 1; }
+	$(call booth_run,$(1),$(BOOTH)/$(1)/rtl)
+endef
+
+# $(call booth_passes,NAME)
+booth_passes = grep -q '^BOOTH PASS' $(BOOTH)/$(1)/sim.log && grep -qx 0 $(BOOTH)/$(1)/sim.exit \
+  && echo "booth $(1): $$(grep -m1 '^BOOTH [0-9]' $(BOOTH)/$(1)/sim.log)" \
+  || { echo "booth $(1): the comparison did not pass"; tail -12 $(BOOTH)/$(1)/sim.log; exit 1; }
+
+# $(call booth_fails,NAME)
+booth_fails = grep -q '^BOOTH FAIL' $(BOOTH)/$(1)/sim.log && ! grep -qx 0 $(BOOTH)/$(1)/sim.exit \
+  && echo "booth $(1): the comparison fails as expected ($$(grep -m1 '^BOOTH [0-9]' $(BOOTH)/$(1)/sim.log))" \
+  || { echo "booth $(1): the comparison did not fail"; tail -12 $(BOOTH)/$(1)/sim.log; exit 1; }
+
+.PHONY: booth-exhaustive booth-exhaustive-fault
+booth-exhaustive: $(addprefix rtl/,$(BOOTH_FILES)) $(BOOTH_BENCH) scripts/gate_netlist.py
+	rm -rf $(BOOTH)/rtl && mkdir -p $(BOOTH)/rtl
+	$(call booth_run,rtl,rtl)
+	@$(call booth_passes,rtl)
+
+booth-exhaustive-fault: $(RTL) $(BOOTH_BENCH) scripts/gate_netlist.py
+	$(call booth_copy,sign,$(BOOTH_SIGN_SED))
+	@$(call booth_fails,sign)
+	$(call booth_copy,mutant,$(BOOTH_MUTANT_SED))
+	@$(call booth_passes,mutant)
