@@ -49,6 +49,8 @@ signoff_step() {
 # The bench and mutants run beside the flow, which keeps its own threads.
 (
   step model_tests python3 -m pytest -q model
+  step booth_exhaustive make booth-exhaustive
+  step booth_exhaustive_fault make booth-exhaustive-fault
   step slice_function signoff_step build/signoff/ci-hma_slice signoff/hma_slice.toml --only lock,design,bench,coverage,mutants -j 4
   step tile_function signoff_step build/signoff/ci-hma_tile signoff/hma_tile.toml --only lock,design,bench,coverage,mutants -j 4
   echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
