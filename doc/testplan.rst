@@ -62,7 +62,7 @@ Runs
      - Reset values of every register, read and write of every RW field (all ones, patterns, walking ones), read-only registers, COMMIT reading 0, unmapped offsets (including aliases of mapped ones), narrow, idle and deselected transfers, a SEQ transfer, overlapped transfers, STATUS.update_pending right after COMMIT, DROPPED, IRQ_STATUS and ``irq`` against IRQ_ENABLE, STATUS.acc_busy during a run, ID. Deselected writes answered by another slave after 1 to 3 wait states, each with the tile's next transfer (a COMMIT with bit 0 clear, a read or a write) waiting on the bus behind it. The other slave's data has every bit set, so a tile that sampled the waiting address phase early would commit (STATUS.update_pending must stay 0) or would write that data into the register it last addressed.
      - register port
    * - ``+test=directed``
-     - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. For every bit of the line address, a READ and a WRITE whose first lines differ in that bit alone (set in the WRITE's line, then in the READ's), each group measured on its own at 1.0 flit per cycle: a WRITE held by an older READ that overlaps it, with two READs of the pair behind it, and a WRITE that arrives while the READ of the pair runs. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. The turn after a core reset, 22 times: a WRITE of four lines cut short by a READ head after three data flits has its ERROR ready in the same cycle as the READ_DATA, which must leave first. The two first lines differ in one bit and the ranges don't overlap, so a READ held back by an overlap check that is too wide loses its turn. READs and WRITEs on one address back to back. In O2 the receive credits must also come back at one per cycle, because the write engine takes a data flit in every cycle while a line waits in the write buffer.
+     - O1: 24 groups of READ, READ, WRITE, WRITE of 16 words, which must move 1.0 flit per cycle on both links. O2: 32-word READs and WRITEs on lines of one slice whose banks meet, also at 1.0 flit per cycle, with every word of its WRITEs read back after the window. In both, the reads and writes use neighbouring lines, so an overlap check that is too wide shows as lost link cycles. For every bit of the line address, a READ and a WRITE whose first lines differ in that bit alone (set in the WRITE's line, then in the READ's), each group measured on its own at 1.0 flit per cycle: a WRITE held by an older READ that overlaps it, with two READs of the pair behind it, and a WRITE that arrives while the READ of the pair runs. O3: WRITEs of 128 words at words 1 and 3 and across slices 0 and 1 (33 data flits), read back with their neighbours. A sparse WRITE whose mask sets lanes outside its range and clears one inside it. A READ_DATA waiting for transmit room, which at most two single-flit responses may pass, once in mid-run and once right after a core reset, and a 128-word READ without gaps after the transmit queue has filled. The turn after a core reset, 22 times: a WRITE of four lines cut short by a READ head after three data flits has its ERROR ready in the same cycle as the READ_DATA, which must leave first. The two first lines differ in one bit and the ranges don't overlap, so a READ held back by an overlap check that is too wide loses its turn. READs and WRITEs on one address back to back. In O2 the receive credits must also come back at one per cycle, because the write engine takes a data flit in every cycle while a line waits in the write buffer.
      - O1, O2, O3, sparse writes, order of the streams, write buffer
    * - ``+test=model``
      - Every scenario of the protocol model checking (``tests/cases/model_*.txt``), each started from both resets. The model gives the responses. Words that a scenario reads before it writes them are written first. Where a scenario allows two outcomes (an ACC right after a fabric reset runs on the pushed set or gets ERROR mode), either is accepted.
@@ -73,9 +73,9 @@ The sign-off command appends ``+period_ns`` (the period of ``clk_core``), which 
 Write buffer
 ~~~~~~~~~~~~
 
-The bench checks the write buffer at the ports. A parked line that is lost or corrupted shows when a later READ of its words is compared with the model. With the parked line dropped, the read-backs fail in ``model`` (the write buffer burst scenario), both ``random`` runs, ``errors``, ``backpressure``, ``reset_core``, ``reset_fabric`` and ``acc``. ``directed`` does not read its O2 writes back, and ``workload`` parks no line. The rule that the write engine never stalls for the buffer is checked by the receive credits of O2.
+The bench checks the write buffer at the ports. A parked line that is lost or corrupted shows when a later READ of its words is compared with the model. With the parked line dropped, the read-backs fail in ``model`` (the write buffer burst scenario), ``directed`` (the O2 read-back), both ``random`` runs, ``errors``, ``backpressure``, ``reset_core``, ``reset_fabric`` and ``acc``. ``workload`` parks no line. The O2 read-back comes after the O2 window, so the link and credit figures of O2 are measured on the writes alone. The rule that the write engine never stalls for the buffer is checked by the receive credits of O2.
 
-``make bench-write-buffer-fault`` runs the bench on two copies of the RTL in ``build/tb-fault``, and passes only if both fail:
+``make bench-write-buffer-fault`` runs the bench on two copies of the RTL in ``build/tb-fault``, the first in two runs, and passes only if all three runs fail:
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +86,29 @@ The bench checks the write buffer at the ports. A parked line that is lost or co
    * - the parked line is dropped
      - ``model``
      - response mismatch in the read-back of the write buffer burst
+   * - the parked line is dropped
+     - ``directed``
+     - response mismatch in the O2 read-back
    * - the write engine takes no data flit while a line is parked
      - ``directed``
      - O2 returns fewer than 1.0 receive credits per cycle
+
+Multiply
+~~~~~~~~
+
+The bench reaches the multiply only through convolutions. ``make booth-exhaustive`` takes ``hma_mac_column`` alone through all 65,536 pairs of a signed 8-bit weight and a signed 8-bit activation. Its bench ``tb/booth/booth_exhaustive_tb.sv`` loads each weight into tap 0, steps every one of the eight multipliers through all 256 activations, and holds the accumulator at its start value of minus 512 times 85, so that each result is one product. Each result is compared with the exact product, and the run prints the count of products and mismatches, then ``BOOTH PASS`` or ``BOOTH FAIL``.
+
+``make booth-exhaustive-fault`` runs the same bench on two copies of the RTL in ``build/booth``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - expected outcome
+   * - digits 101 and 110 lose their negative mark
+     - fails, 357,000 of 524,288 products differ
+   * - the digit 111 is marked negative (the surviving mutant)
+     - passes, which shows the mutant equivalent
 
 Figures
 -------
@@ -156,7 +176,6 @@ Not covered here
 
 - Scan shift through the chains, and ``scan_en``, which stays 0. The scan simulation covers them.
 - DROPPED wrapping past 65,535, which would take that many flits.
-- The data of the O2 writes in ``directed``, which no READ covers.
 - Overlapping convolution regions, whose results are unspecified.
 - A core reset during an ACC run, which the specification does not define beyond clearing the array.
 
@@ -171,7 +190,7 @@ A mutant that no run catches gets a better test, and the RTL is never changed to
    * - mutant
      - why no run catches it
    * - ``hma_mac_column``, a radix-4 digit of weight bits 111 marked negative (a digit of -0), tile draw
-     - The negative mark inverts the digit's zero row to all ones and adds 1 in the next row, which sums to the value of a positive zero. A bit-level comparison of the multiply stage with and without the mark over all 65,536 weight and activation pairs gives the same contribution to the accumulator, so the mutant is equivalent.
+     - The negative mark inverts the digit's zero row to all ones and adds 1 in the next row, which sums to the value of a positive zero. ``make booth-exhaustive-fault`` runs the column with the mark over all 65,536 weight and activation pairs in each multiplier and finds every product exact, so the mutant is equivalent. CI runs that comparison.
    * - ``hma_operand_feed``, ``tap_q`` without its reset, slice 3 in the tile draw and slice 0 in the slice draw
      - The run sequencer resets its tap slot, so ``tap_q`` is empty after six cycles of core reset. A stale tap could only outlast a core reset of four or five cycles during a run, which the specification leaves undefined beyond clearing the array, so no run applies one. In the tile draw the mutant sits in slice 3, whose ``acc_mac_active`` the tile doesn't use.
    * - ``hma_bank_ctrl``, SRAM 2 enabled during reset, slice draw
