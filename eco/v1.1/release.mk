@@ -15,7 +15,7 @@ $(ECO2_SRC)/applied: $(STAMPS)/eco2-src.sha
 	@for patch in $(ECO2_PATCHES); do \
 	  patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch -r - -s < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
-	printf '%s\n' $(ECO2_PATCHES) > $@
+	cd $(ECO2_SRC) && sha256sum rtl/*.sv > applied
 
 .PHONY: eco2-src
 eco2-src: $(ECO2_SRC)/applied
