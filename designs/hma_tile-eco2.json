@@ -51,6 +51,7 @@
       "build/eco2/src/tb/hma_tb_pkg.sv",
       "build/eco2/src/tb/hma_mesh_model.sv",
       "build/eco2/src/tb/hma_ahb_master.sv",
+      "build/eco2/src/tb/hma_ahb_checker.sv",
       "build/eco2/src/tb/hma_response_checker.sv",
       "build/eco2/src/tb/hma_tb.sv"
     ],
@@ -61,17 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=acc",
-      "+test=registers",
-      "+test=directed",
-      "+test=model"
+      "+test=workload +cases=build/eco2/src/tests/cases",
+      "+test=random +seed=1 +cases=build/eco2/src/tests/cases",
+      "+test=random +seed=2 +cases=build/eco2/src/tests/cases",
+      "+test=errors +cases=build/eco2/src/tests/cases",
+      "+test=backpressure +cases=build/eco2/src/tests/cases",
+      "+test=reset_core +cases=build/eco2/src/tests/cases",
+      "+test=reset_fabric +cases=build/eco2/src/tests/cases",
+      "+test=acc +cases=build/eco2/src/tests/cases",
+      "+test=registers +cases=build/eco2/src/tests/cases",
+      "+test=refused +cases=build/eco2/src/tests/cases",
+      "+test=directed +cases=build/eco2/src/tests/cases",
+      "+test=model +cases=build/eco2/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
