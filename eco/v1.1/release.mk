@@ -123,3 +123,5 @@ eco2-checks:
 # The 1.1 tile's views, with the kit-updated slice's.
 $(eval $(call handoff_rules,eco2,$(ECO2_TILE),$(ECO_SLICE),$(UPDATED_KIT),$(UPDATED)))
 handoff: handoff-eco2
+
+include eco/v1.1/bench.mk
