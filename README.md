@@ -93,7 +93,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the multiply of one MAC column over every weight and activation pair, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. The multiply comparison also runs on a copy of the column whose digits lose their negative mark, which must fail, and on the surviving Booth mutant, which must pass. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 29 steps and closes with `N passed, N failed`.
+It runs the reference model's tests, the multiply of one MAC column over every weight and activation pair, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the same checks but the mutants on release 1.1 of the tile (`make eco2-bench`, which outside CI runs the mutants too), the bench's mutants of the release's refused-transfer logic (`make eco2-mutants`), the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. The multiply comparison also runs on a copy of the column whose digits lose their negative mark, which must fail, and on the surviving Booth mutant, which must pass. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 31 steps and closes with `N passed, N failed`.
 
 `make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). It then runs the kit-update ECO of both levels, their sign-off, the same checks on them with the updated kit, the frozen-item and banned-cell checks and the equivalence proofs. Every step runs, and any miss fails it, the listed SRAM power included. The tile's sign-off runs and check sets take turns, since two side by side outgrew 47 GB. Run release-1 ran it in one piece from a clean checkout at commit 684e248 in about 80 minutes. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make booth-exhaustive`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make drc-reach` (further DRC seeds on the ECO'd layouts, and the windows checked in all), `make handoff` (the hand-off views of the frozen and the ECO'd design, listed in `doc/integration.rst`), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
 
