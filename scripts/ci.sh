@@ -53,7 +53,7 @@ signoff_step() {
   step booth_exhaustive_fault make booth-exhaustive-fault
   step slice_function signoff_step build/signoff/ci-hma_slice signoff/hma_slice.toml --only lock,design,bench,coverage,mutants -j 4
   step tile_function signoff_step build/signoff/ci-hma_tile signoff/hma_tile.toml --only lock,design,bench,coverage,mutants -j 4
-  step release_1_1_function make eco2-bench
+  step release_1_1_function make eco2-bench ECO2_BENCH_CHECKS=lock,design,bench,coverage
   step release_1_1_mutants make eco2-mutants
   echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
 ) &

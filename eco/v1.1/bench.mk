@@ -1,6 +1,4 @@
 # RELEASE 1.1 BENCH
-# Mutants of the refused-transfer logic, each a sed edit of its own copy of
-# the patched hma_regs.sv, and the function checks of the release.
 ECO2_MUTANTS := $(ECO2)/mutants
 ECO2_CASES := $(ECO2_SRC)/tests/cases
 ECO2_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs/hma_tile-eco2.json')); print(' '.join(d['files'] + d['bench']['files']))")
@@ -85,7 +83,10 @@ eco2-mutants: eco2-src
 	echo "eco2-mutants: $(words $(ECO2_MUTANT_NAMES)) of $(words $(ECO2_MUTANT_NAMES)) mutants caught"
 
 # FUNCTION CHECKS OF RELEASE 1.1
-# The configuration's corners name the updated kit's Liberty.
+# The configuration's corners name the updated kit's Liberty. CI leaves the
+# sign-off mutants out (about 12 minutes), since tile_function draws the same
+# mutants from the unchanged modules and eco2-mutants covers the new logic.
+ECO2_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: eco2-bench
 eco2-bench: eco2-src $(KIT_UPDATE)/banned.tsv
-	signoff run signoff/hma_tile-eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/eco2-function
+	signoff run signoff/hma_tile-eco2.toml --only $(ECO2_BENCH_CHECKS) -j 4 --out build/signoff/eco2-function
