@@ -84,8 +84,8 @@ eco2-mutants: eco2-src
 
 # FUNCTION CHECKS OF RELEASE 1.1
 # The configuration's corners name the updated kit's Liberty. CI leaves the
-# sign-off mutants out (about 12 minutes), since tile_function draws the same
-# mutants from the unchanged modules and eco2-mutants covers the new logic.
+# sign-off mutants out (about 12 minutes): tile_function runs them on the
+# modules that 1.1 leaves as they are, and eco2-mutants covers the new logic.
 ECO2_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: eco2-bench
 eco2-bench: eco2-src $(KIT_UPDATE)/banned.tsv
