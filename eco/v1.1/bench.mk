@@ -89,4 +89,5 @@ eco2-mutants: eco2-src
 ECO2_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: eco2-bench
 eco2-bench: eco2-src $(KIT_UPDATE)/banned.tsv
+	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/hma_tile-eco2.toml --only $(ECO2_BENCH_CHECKS) -j 4 --out build/signoff/eco2-function
