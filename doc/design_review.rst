@@ -169,3 +169,113 @@ Second round
      - serious
      - The slice grid is sized for 0.9% at freeze.
      - sign-off ir at the slice: 0.41% at the freeze (run slice-final-3) and 0.43% with the updated kit's capacitance (run kit-study-1), each SRAM charged 3.9 mW more; at the tile the stand-in check reads 1.70% at the freeze and 1.70% with the updated kit, under the 1.8% left for it (runs tile-final-4, kit-study-1)
+
+Release 1.1
+-----------
+
+The register port's ERROR response (Faille-HMA interface, Register port) had the same review before its RTL change was written: concrete cases were worked through the change and its reset rules. Every case is now a step of the 1.1 bench, which runs from the patched copy under ``build/eco2/src`` and checks ``ahb_hreadyout`` and ``ahb_hresp`` in every cycle against a decode of its own, and every register transfer against the model's response. Runs are named by their plusargs and the step that they print.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Each refused kind alone (a write to STATUS, DROPPED or ID, a write of size 0, 1, 3 or 7, a narrow write of IRQ_STATUS or COMMIT, a write or read at an unmapped offset): an ERROR that is missing, or a register that changes anyway.
+     - serious
+     - The refusal is decoded from the address phase, and the 1.0 write decode stores nothing for a refused transfer.
+     - ``+test=registers``, refused transfers alone, every register read back after each
+   * - E2
+     - A refused transfer back to back with good ones: the good transfer behind it is taken during the ERROR's first cycle, or loses its data phase.
+     - serious
+     - The ERROR's first cycle holds ``ahb_hreadyout`` low, so the next address phase waits, as AHB-Lite requires.
+     - ``+test=registers``, refused among good transfers
+   * - E3
+     - A refused transfer held in its address phase while another slave of the bridge inserts wait states is answered more than once, or before it is accepted.
+     - serious
+     - The ERROR starts only from a cycle with ``ahb_hready`` high.
+     - ``+test=registers``, refused behind 1 to 4 wait states; mutant ``no_hready`` of ``make eco2-mutants``
+   * - E4
+     - IDLE and BUSY cycles, and deselected ones, with a stale ``ahb_hwrite``, ``ahb_hsize`` or address that would be refused as a transfer.
+     - serious
+     - The decode is qualified by ``ahb_hsel`` and ``ahb_htrans[1]``.
+     - ``+test=registers``, idle, busy and deselected cycles; mutants ``no_htrans`` and ``no_hsel``
+   * - E5
+     - Byte and halfword reads inside a mapped word are refused by a size check that should only hold for writes.
+     - minor
+     - The size test is on writes alone, and a read of any size at a mapped offset is OKAY.
+     - ``+test=registers``, byte reads (the transfer's lanes compared); mutant ``reads_refused``
+   * - E6
+     - A read of COMMIT is refused as a write-only offset, or a narrow write of COMMIT commits the staged set.
+     - serious
+     - COMMIT is mapped and reads 0; a narrow write of it is refused and commits nothing.
+     - ``+test=registers``, commit reads and narrow writes, and a refused commit that keeps the set (an ACC runs on the committed set)
+   * - E7
+     - Refused transfers in mid-traffic on the mesh, and during an accelerator run, disturb the mesh or the run, or clear IRQ_STATUS.
+     - minor
+     - The register port and the mesh share no logic but the committed set.
+     - ``+test=refused``, refused transfers in mesh traffic and during a run
+   * - E8
+     - The fabric reset falls in the ERROR's first cycle: a reset of both response registers leaves the master with a first cycle and no second, so it waits on a response that never ends.
+     - serious
+     - The second cycle's register has no reset, so a shown ERROR always ends, and ``ahb_hreadyout`` falls one cycle later.
+     - ``+test=reset_fabric``, reset in the first error cycle; mutants ``second_with_reset`` and ``second_dropped_in_reset``
+   * - E9
+     - The fabric reset falls in the ERROR's second cycle, and the transfer accepted in it is answered as refused after the reset.
+     - serious
+     - The first cycle's register resets synchronously, so a transfer accepted with the reset asserted is lost and completes OKAY after release, as in 1.0.
+     - ``+test=reset_fabric``, reset in the second error cycle; mutant ``first_without_reset``
+   * - E10
+     - The fabric reset falls one cycle before the ERROR, in the refused transfer's address phase, and the transfer gets half an ERROR.
+     - serious
+     - ``ahb_hreadyout`` falls with the reset, so the transfer waits through it and is refused after release.
+     - ``+test=reset_fabric``, reset in the address phase
+   * - E11
+     - A refused transfer in the first cycle after the fabric reset ends is taken while the block still counts as in reset.
+     - minor
+     - The decode uses the synchronized reset of the same cycle as ``ahb_hreadyout``.
+     - ``+test=reset_fabric``, refused right after release
+   * - E12
+     - The bridge ties its response to OKAY, as release 1.0 allowed, and software never sees the refusal.
+     - serious
+     - From 1.1 on the bridge must pass ``ahb_hresp`` on (Faille-HMA integration notes, Register port).
+     - integration notes
+
+Release review
+--------------
+
+Findings of the review of release 1.0, which hold for every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ``make signoff`` from a clean clone of the release in a folder with no lock beside it took 123 minutes, not the 80 that the README gave, on the same core count.
+     - minor
+     - The README states the time that each release run measured, with the run.
+     - README, runs release-1 and release-2
+   * - V2
+     - The directed run writes its O2 lines through the write buffer and never reads them back, so a corrupted parked line passes it.
+     - serious
+     - The directed run reads back every O2 line after the O2 window, and a copy of the RTL that drops the parked line must fail it.
+     - ``+test=directed``; ``make bench-write-buffer-fault`` (drop-directed)
+   * - V3
+     - The surviving Booth-digit mutant is called equivalent on a comparison that is not in the tree.
+     - minor
+     - ``make booth-exhaustive`` compares one MAC column with the exact product over all 65,536 weight and activation pairs in CI. It fails on a copy whose digits lose their negative mark and passes on the mutant.
+     - ``make booth-exhaustive``, ``make booth-exhaustive-fault``
+   * - V4
+     - The release run of 1.0 did not build the hand-off, so the integration notes' arc table came from an earlier build.
+     - minor
+     - ``make signoff`` ends with ``make handoff`` and ``make handoff-arcs`` for the frozen, kit-updated and 1.1 designs.
+     - run release-2

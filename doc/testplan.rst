@@ -171,6 +171,28 @@ The exclusion stands in the sign-off configuration with its reason.
 - The phase register of ``hma_conv_ctrl`` only ever takes its five state codes, so the default item of its case is never taken. The exclusion's text also matches the empty default of the loop case, which every run reaches, so that point leaves the count too.
 - The write buffer holds one line, and its points are all reached. A line is parked and then written from the buffer in ``directed`` (the O2 lines), both ``random`` runs, ``errors``, ``backpressure``, ``reset_core``, ``reset_fabric`` and ``acc``. The scratchpad mix of ``workload`` parks none. The buffer's second place, excluded in run coverage-1, has since been taken out of the RTL.
 
+Release 1.1
+-----------
+
+Release 1.1 answers refused register transfers with ERROR (Faille-HMA interface, Register port). Its model, vectors and bench are patches in ``eco/v1.1`` that the build applies to a copy under ``build/eco2/src``, so the bench in the tree keeps the 1.0 checks, among them that ``ahb_hresp`` is always OKAY. The 1.1 bench reads its vectors from the copy (``+cases``) and adds:
+
+- a checker that holds ``ahb_hreadyout`` and ``ahb_hresp`` to its own decode of the refusal and its own copy of the reset synchronizer in every cycle after reset, and that ``irq`` is known,
+- the response that the model expects at the end of every register transfer,
+- the run ``refused`` (refused transfers in mesh traffic and during an accelerator run), and new steps in ``registers`` and ``reset_fabric``,
+- the script command ``FABRIC_RESET_PULSE``, which drops the reset pin for a set number of cycles whatever the bus is doing, so that the block's reset falls in an ERROR's second cycle, its first cycle or the refused transfer's address phase.
+
+The cases and the steps that cover them are listed in the design review (Faille-HMA design review, Release 1.1). ``make eco2-bench`` runs the patched model's unit tests and the sign-off's function checks on the 1.1 configuration (``hma_tile-eco2``). ``make eco2-mutants`` applies 17 edits of the refused-transfer logic, each to its own copy of ``hma_regs.sv``, and passes only when the 1.1 bench fails on every one and passes on the unedited copy. CI runs both, without the sign-off mutants, which take 11 minutes; ``make signoff`` runs them in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants of ``make eco2-mutants``
+     - run that catches them
+   * - a read-only offset left out of the decode (three), the size test dropped, reads refused, the unmapped compare off by one (two), ``ahb_hready``, ``ahb_htrans`` or ``ahb_hsel`` dropped from the acceptance, ``ahb_hresp`` or ``ahb_hreadyout`` wrong in one ERROR cycle (four)
+     - ``registers``
+   * - the first cycle's register without reset, the second cycle's register with a reset or dropped in reset
+     - ``reset_fabric``
+
 Not covered here
 ----------------
 
