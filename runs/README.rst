@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2 and tile-eco-1 (whose power figure was added by a later run on the same layout, see its record), which later sign-off runs are held to.
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2, tile-eco-1 (whose power figure was added by a later run on the same layout, see its record) and eco2-1, which later sign-off runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (slice 131 of 234 windows over five runs)
      - 8,966 and 8,881 frozen; 9,000 and 9,283 ECO
      - 41,895 and 36,752 synthesized
+   * - eco2-1
+     - 3f24eba (ECO), 28daa23 (sign-off)
+     - tile, release 1.1
+     - patch round on the kit-updated tile (19 cells in the register block, two repair rounds with nothing to repair), full sign-off with the 1.1 bench and the updated kit: SIGNOFF OPEN, only ir open on its 'tool:' row; every project check on it passes
+     - +6.1 (sign-off), +4.8 (flat)
+     - 0
+     - +8.6 (sign-off, FF)
+     - 0
+     - 0 (344 of 1,720 windows)
+     - 9,285
+     - 60,352 placed, 41,425 synthesized from the patched RTL

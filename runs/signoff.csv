@@ -65,3 +65,20 @@ hma_tile-eco,setup_slack_ns,0.006103
 hma_tile-eco,synth_cells,36752
 hma_tile-eco,timed_endpoints,54132
 hma_tile-eco,wire_length_um,1.28897e+06
+hma_tile-eco2,bench_acc_macs_per_column_cycle,8
+hma_tile-eco2,bench_spm_read_latency_cycles,11
+hma_tile-eco2,bench_spm_rx_flits_per_cycle,1
+hma_tile-eco2,bench_spm_tx_flits_per_cycle,1
+hma_tile-eco2,cell_area_um2,9284.86
+hma_tile-eco2,core_area_um2,165384
+hma_tile-eco2,die_area_um2,166174
+hma_tile-eco2,excepted_endpoints,288
+hma_tile-eco2,exceptions,12
+hma_tile-eco2,hold_slack_ns,0.008639
+hma_tile-eco2,max_delays_ns,0.7
+hma_tile-eco2,period_ns,0.714
+hma_tile-eco2,power_mw,400.892
+hma_tile-eco2,setup_slack_ns,0.006103
+hma_tile-eco2,synth_cells,41425
+hma_tile-eco2,timed_endpoints,54142
+hma_tile-eco2,wire_length_um,1.28949e+06
