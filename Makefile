@@ -155,12 +155,15 @@ include eco/v1.1/release.mk
 # more of the sign-off command's cores. The tile's sign-off runs and the
 # sets of checks on the tile take one at a time (SIGNOFF_LOCK): two of them
 # side by side outgrew the machine's 47 GB, and the kernel killed a routing
-# check of one. The hand-off views of the three designs come last. Every
-# step runs, and a listed miss still fails here.
+# check of one. Since they run one at a time, each takes most of the cores:
+# the tile's DRC windows are the longest part of the whole target. The
+# hand-off views of the three designs come last. Every step runs, and a
+# listed miss still fails here.
 .PHONY: signoff signoff-frozen signoff-eco signoff-eco2 checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ECO_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 12
 SIGNOFF_LOCK = flock build/logs/tile.lock
 signoff: gds hma_slice-views kit-update
 	@mkdir -p build/logs; \
@@ -177,7 +180,7 @@ signoff: gds hma_slice-views kit-update
 signoff-frozen: gds hma_slice-views
 	@failed=""; \
 	signoff run signoff/hma_slice.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_slice"; \
-	$(SIGNOFF_LOCK) signoff run signoff/hma_tile.toml -j $(SIGNOFF_JOBS) || failed="$$failed hma_tile"; \
+	$(SIGNOFF_LOCK) signoff run signoff/hma_tile.toml -j $(SIGNOFF_TILE_JOBS) || failed="$$failed hma_tile"; \
 	$(SIGNOFF_LOCK) $(MAKE) -k checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-frozen: missed:$$failed"; exit 1; fi
 
@@ -186,7 +189,7 @@ signoff-eco: gds hma_slice-views kit-update
 	if $(MAKE) kit-eco; then \
 	  signoff run signoff/hma_slice-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_slice-eco"; \
 	  $(MAKE) signoff-eco2 > build/logs/signoff-eco2.log 2>&1 & eco2=$$!; \
-	  $(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_tile-eco"; \
+	  $(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco.toml -j $(SIGNOFF_TILE_JOBS) || failed="$$failed hma_tile-eco"; \
 	  $(SIGNOFF_LOCK) $(MAKE) kit-eco-checks || failed="$$failed kit-eco-checks"; \
 	  $(MAKE) kit-eco-equiv || failed="$$failed kit-eco-equiv"; \
 	  wait $$eco2 || failed="$$failed eco2"; \
@@ -199,7 +202,7 @@ signoff-eco: gds hma_slice-views kit-update
 signoff-eco2:
 	@failed=""; \
 	if $(MAKE) eco2-tile; then \
-	  $(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco2.toml -j $(SIGNOFF_ECO_JOBS) || failed="$$failed hma_tile-eco2"; \
+	  $(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco2.toml -j $(SIGNOFF_TILE_JOBS) || failed="$$failed hma_tile-eco2"; \
 	  $(SIGNOFF_LOCK) $(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
 	else failed="$$failed eco2-tile"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff-eco2: missed:$$failed"; exit 1; fi
