@@ -6,6 +6,28 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ![The routed slice: eight SRAMs in back-to-back pairs along the south edge, with the MAC columns, operand feed and bank control above them (run slice-final-1)](doc/images/slice_layout.png)
 
+## Status: release 1.1
+
+Release 1.1 adds the register port's ERROR response to the kit-updated tile as a functional ECO and leaves release 1.0 as it was: the tree's RTL, bench, constraints and flow scripts are those of 1.0, `make signoff` still rebuilds and signs off the frozen design and the kit-update ECO, and the 1.1 changes are patches in `eco/v1.1` that the build applies to a copy. **Release 1.1 is not yet released**: its clean `make signoff` run (release-2, from commit 1c495e4) rebuilt all three designs and passed both slices, but had not reached a tile verdict when it was stopped, after 2 hours 50 minutes, since the tile's DRC windows take about 1.5 minutes each on this machine and the three tile sign-off runs take turns. The layouts that it built are byte-identical to those of the runs below, which give the 1.1 figures.
+
+| configuration | design | verdict | run |
+|---|---|---|---|
+| `hma_slice` | frozen slice, kit as installed | SIGNOFF PASS, 29 checks | release-2 |
+| `hma_tile` | frozen tile, kit as installed | SIGNOFF OPEN, only `ir` on its 'tool:' row | release-1 (release-2 not reached) |
+| `hma_slice-eco` | kit-updated slice (1.0 and 1.1) | SIGNOFF PASS, 30 checks | release-2 |
+| `hma_tile-eco` | kit-updated tile (1.0) | SIGNOFF OPEN, only `ir` on its 'tool:' row | release-1 (release-2 not reached) |
+| `hma_tile-eco2` | release 1.1 tile | SIGNOFF OPEN, 29 checks pass, only `ir` open on its 'tool:' row (`hma_tile-eco2:ir`, 4.73% at the slice centres); the stand-in passes | eco2-1 |
+
+The project's checks on the 1.1 tile all pass (run eco2-1): flat timing across both levels with insertion and skew, SLVT share, the drop at the tile's cells and the stand-in at the slice pins (1.70% at the slice pins, 2.13% with the slice's own drop), scan flush, four-state reset on the netlist and on the patched RTL, no banned cell, the frozen items against the kit-updated layout, and the equivalence of the 1.1 netlist with the patched RTL. The SRAM power miss of 1.0 stands, since 1.1 keeps the slice and its SRAMs.
+
+Time of each release run of `make signoff` from a clean checkout on 15 cores and 47 GB: release-1 (1.0, commit 684e248) 80 minutes on the machine of that session; a clean clone of eaa20e8 in a folder with no lock file beside it, which gave the same verdicts and figures, 123 minutes on the same core count; release-2 (1.1, commit 1c495e4) stopped unfinished after 2 hours 50 minutes (run release-2). From the commit after it, the tile's three sign-off runs take 12 jobs each instead of 6 and 8.
+
+### Release notes 1.1
+
+- A transfer to an offset with no register, a write to STATUS, DROPPED or ID, and a write of any size but a word get the two-cycle AHB-Lite ERROR response and change nothing. An ERROR whose first cycle has shown always ends, even across a fabric reset. From 1.1 on the bridge must pass `ahb_hresp` on (Faille-HMA integration notes, Register port).
+- The 1.1 tile is the kit-updated tile with 19 cells added near the register block (17 gates and two scan flops, which join the fabric clock's chain), and no cell of it removed, resized or moved. Its views are the hand-off set `eco2` of `make handoff`; the slice's are those of the kit update. The hand-off has not yet been built by a release run.
+- The directed bench run now reads back its O2 lines, and CI compares one MAC column's multiply with the exact product over all 65,536 weight and activation pairs (`make booth-exhaustive`), which shows the surviving Booth-digit mutant equivalent.
+
 ## Status: release 1.0
 
 Release 1.0 is commit 684e248, run through `make signoff` from a clean checkout (run release-1, which rebuilt both levels to GDS, the frozen design and then the kit-update ECO). The commits after it add that run's record and these notes, and change no design, flow or sign-off input.
@@ -30,13 +52,13 @@ Known weaknesses: the slice's 63% utilization is met at placement (62.7%) and no
 
 - Both levels built from RTL to GDS by `make gds`, the frozen design signed off at the slice and open only on the tile's 'tool:' drop row.
 - The kit-update ECO (`eco/`): every banned instance replaced (slice 2,021 SLVT minimum-drive and 53 four-input AOI/OAI, tile 2,440 and 4,046, none after), timing, slew and hold repaired on the updated extraction, frozen items unchanged and checked, netlists proved equal to the RTL.
-- `make handoff`: the hand-off views of the frozen and the ECO'd design, listed with corner and use in `doc/integration.rst`, with the tile's Liberty port arcs compared to flat timing.
+- `make handoff`: the hand-off views of the frozen and the ECO'd design, listed with corner and use in the integration notes (Faille-HMA integration notes, Hand-off views), with the tile's Liberty port arcs compared to flat timing.
 - `make signoff` runs the whole flow and every check from a clean checkout in about 80 minutes on 15 cores; the tile-level runs take turns to stay within 47 GB.
 - `make drc-reach`: further DRC seeds on the ECO'd layouts.
 
 **Sign-off freeze.** The design is frozen for sign-off at commit 6aff9d5. From there on the RTL, the constraints and the flow scripts stay as they are, so that `make gds` rebuilds the frozen databases, and the kit-update ECO lives in `eco/`. The frozen layouts are those of runs slice-final-3 (the slice's layout of run slice-final-1) and tile-final-4. The kit update's effect on them was measured before the freeze (run kit-study-1).
 
-**RTL freeze.** The RTL was frozen at commit 5846193, with two later changes, each for a reason from a report or a review. The tile's RTL wires the slices' scan chains from `scan_in` through the six slices to `scan_out`, because the sign-off's equivalence of run tile-final-1 found 48 slice scan inputs that the RTL tied to 0 and the layout stitched into the tile's chains (`rtl/hma_tile.sv` alone). The scheduler's write buffer went from two places to one, because its second place never loaded (it was excluded from coverage in run coverage-1) and the scheduler model passes with one place (design review O2). The slice's RTL and netlist are unchanged since the freeze. The outlines are derived in `doc/spec.rst` (Floorplan): the slice is 175.932 x 128.250 um (22,563 um²) and the tile 394.524 x 421.200 um (166,174 um²), one 0.432 um hub step narrower than at the RTL freeze since the scheduler lost its second buffer place.
+**RTL freeze.** The RTL was frozen at commit 5846193, with two later changes, each for a reason from a report or a review. The tile's RTL wires the slices' scan chains from `scan_in` through the six slices to `scan_out`, because the sign-off's equivalence of run tile-final-1 found 48 slice scan inputs that the RTL tied to 0 and the layout stitched into the tile's chains (`rtl/hma_tile.sv` alone). The scheduler's write buffer went from two places to one, because its second place never loaded (it was excluded from coverage in run coverage-1) and the scheduler model passes with one place (design review O2). The slice's RTL and netlist are unchanged since the freeze. The outlines are derived in the specification (Faille-HMA specification, Floorplan): the slice is 175.932 x 128.250 um (22,563 um²) and the tile 394.524 x 421.200 um (166,174 um²), one 0.432 um hub step narrower than at the RTL freeze since the scheduler lost its second buffer place.
 
 ## Targets
 
@@ -87,6 +109,27 @@ After the freeze the kit update bans every SLVT cell at the minimum drive of its
 | equivalence with the RTL | proved | proved | slice-eco-1, release-1 |
 | scan flush, four-state reset | pass | pass | tile-eco-1, release-1 |
 
+## Release 1.1 ECO
+
+`make eco2-tile` builds release 1.1 under `build/eco2`. The patches of `eco/v1.1` are applied to a copy of `rtl`, `tb`, `model` and `tests` (`build/eco2/src`), and the patched RTL is synthesized with the updated kit. `scripts/eco_patch.py` cuts the cone of the two new registers (`u_regs.error_first`, `u_regs.error_second`) and of the outputs `ahb_hreadyout` and `ahb_hresp` out of that netlist, down to the input ports and the synchronized fabric reset. The patch round (`eco/v1.1/hma_tile.tcl`) adds those cells to the kit-updated tile at the centre of the register block's registers, makes the two registers scan flops in the fabric clock's chain behind its nearest flop, legalizes the new cells alone, and routes the nets that they touch. Two repair rounds on the updated extraction follow (`eco/v1.1/repair.tcl`), which repair only where setup or hold misses. `signoff/hma_tile-eco2.toml` judges the result with the updated kit, the same locked limits, the patched RTL and bench, and a `[frozen]` table that starts from the kit-updated tile.
+
+| figure | release 1.1 tile | run |
+|---|---|---|
+| verdict | SIGNOFF OPEN, 29 checks pass, only `ir` open on its 'tool:' row | eco2-1 |
+| [frozen] (ports, pins, pin order, outline, M8 and M9) | 6 of 6 items unchanged | eco2-1 |
+| frozen items of the project's check against the kit-updated tile | outline, the six slices, supply wiring, the 60 designed clock cells and the clock entry unchanged | eco2-1 |
+| cells added, removed, resized, moved | 19, 0, 0, 0, all in the register block (`u_regs`) | eco2-1 |
+| nets rerouted | 46 of 62,424 (see run eco2-1) | eco2-1 |
+| scan | 9 tile chains shift, 99,025 flops; the fabric chain holds 212 | eco2-1 |
+| setup at SS, hold at FF (sign-off) | +6.1 ps, +8.6 ps | eco2-1 |
+| flat across both levels, updated kit | register paths +4.8 ps setup, +8.6 ps hold; mesh ports +46.4 ps setup, +10.7 ps hold | eco2-1 |
+| clock insertion and skew (flat) | 637.0 ps (limit 650), skew 78.7 ps at SS (limit 120); fabric clock 74.7 ps, skew 2.7 ps | eco2-1 |
+| SLVT share | 12.3% | eco2-1 |
+| power | 400.9 mW | eco2-1 |
+| static drop | sign-off 4.73% at the slice centres, open with its 'tool:' row; stand-in 1.70% on VDD and 1.68% on VSS at the slice pins, 2.13% with the slice's own | eco2-1 |
+| equivalence with the patched RTL | proved | eco2-1 |
+| function (1.1 bench) | 12 runs pass; coverage 100% of lines and branches; mutants 29 of 30 and 19 of 20; 17 of 17 mutants of the new logic caught (`make eco2-mutants`) | eco2-1 |
+
 ## Building and testing
 
 The test command, which CI runs, is:
@@ -95,7 +138,7 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, the multiply of one MAC column over every weight and activation pair, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the same checks but the mutants on release 1.1 of the tile (`make eco2-bench`, which outside CI runs the mutants too), the bench's mutants of the release's refused-transfer logic (`make eco2-mutants`), the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. The multiply comparison also runs on a copy of the column whose digits lose their negative mark, which must fail, and on the surviving Booth mutant, which must pass. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 31 steps and closes with `N passed, N failed`.
 
-`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). It then runs the kit-update ECO of both levels, their sign-off, the same checks on them with the updated kit, the frozen-item and banned-cell checks and the equivalence proofs. Every step runs, and any miss fails it, the listed SRAM power included. The tile's sign-off runs and check sets take turns, since two side by side outgrew 47 GB. Run release-1 ran it in one piece from a clean checkout at commit 684e248 in about 80 minutes. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make booth-exhaustive`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make drc-reach` (further DRC seeds on the ECO'd layouts, and the windows checked in all), `make handoff` (the hand-off views of the frozen and the ECO'd design, listed in `doc/integration.rst`), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
+`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). It then runs the kit-update ECO of both levels, their sign-off, the same checks on them with the updated kit, the frozen-item and banned-cell checks and the equivalence proofs, and beside them release 1.1 on the kit-updated tile (`make eco2-tile`, its sign-off, `make eco2-checks`). It ends with the hand-off views of the three designs and the port arcs of the frozen tile (`make handoff handoff-arcs`). Every step runs, and any miss fails it, the listed SRAM power included. The tile's sign-off runs and check sets take turns, since two side by side outgrew 47 GB. The time of each release run is given under Status: release 1.1. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make booth-exhaustive`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make drc-reach` (further DRC seeds on the ECO'd layouts, and the windows checked in all), `make eco2-src`, `make eco2-synth`, `make eco2-tile`, `make eco2-checks`, `make eco2-equiv`, `make eco2-frozen`, `make eco2-changes`, `make eco2-bench`, `make eco2-mutants` (release 1.1), `make handoff` (the hand-off views of the frozen, the kit-updated and the 1.1 design, listed in the integration notes), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst` (which also says which tool runs each step), OpenROAD (pictures), KLayout with its Python module (GDS), Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and Debian's `rumur` for `make model`. `.ci/run` installs pytest and make. OpenROAD also extracts the routed layouts (see `tools/README.rst`).
 
@@ -109,6 +152,7 @@ The project needs these installed tools: the sign-off command `signoff`, the syn
 | `tb/` | self-checking testbench, and the project's SRAM model (the platform's ORs each write into the old word) |
 | `model/` | Python reference model and the generator of the bench's vectors |
 | `tests/cases/` | bench vectors written by the generator, and the model-checking scenarios |
+| `eco/` | the kit-update ECO's scripts, and in `eco/v1.1` the patches and scripts of release 1.1 |
 | `murphi/` | protocol and scheduler models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, placement, clock, routing and view scripts per level, on a small Tcl library |
