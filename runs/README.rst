@@ -314,3 +314,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (344 of 1,720 windows)
      - 9,285
      - 60,352 placed, 41,425 synthesized from the patched RTL
+   * - release-2
+     - 1c495e4
+     - all, from a clean checkout
+     - make signoff of the frozen design, the kit-update ECO and release 1.1: slice PASS frozen and ECO'd, frozen tile OPEN (ir on its 'tool:' row); stopped after 2 h 42 min in the kit-updated tile's sign-off, so the kit-updated and 1.1 tiles, the project's checks and the hand-off were not reached; every DEF identical to those of run eco2-1's build
+     - +29.0 slice, +15.2 tile (frozen); +11.2 slice (ECO)
+     - 0
+     - +7.1 slice, +10.1 tile (frozen); +10.8 slice (ECO)
+     - 0
+     - 0 (slice and frozen tile)
+     - 8,966 and 8,881 frozen; 9,000 ECO'd slice
+     - 41,895 and 36,752 synthesized

@@ -8,19 +8,19 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ## Status: release 1.1
 
-Release 1.1 adds the register port's ERROR response to the kit-updated tile as a functional ECO and leaves release 1.0 as it was: the tree's RTL, bench, constraints and flow scripts are those of 1.0, `make signoff` still rebuilds and signs off the frozen design and the kit-update ECO, and the 1.1 changes are patches in `eco/v1.1` that the build applies to a copy. **Release 1.1 is not yet released**: its clean `make signoff` run (release-2, from commit 1c495e4) rebuilt all three designs and passed both slices, but had not reached a tile verdict when it was stopped, after 2 hours 50 minutes, since the tile's DRC windows take about 1.5 minutes each on this machine and the three tile sign-off runs take turns. The layouts that it built are byte-identical to those of the runs below, which give the 1.1 figures.
+Release 1.1 adds the register port's ERROR response to the kit-updated tile as a functional ECO and leaves release 1.0 as it was: the tree's RTL, bench, constraints and flow scripts are those of 1.0, `make signoff` still rebuilds and signs off the frozen design and the kit-update ECO, and the 1.1 changes are patches in `eco/v1.1` that the build applies to a copy. **Release 1.1 is not yet released**: its clean `make signoff` run (release-2, from commit 1c495e4) rebuilt all three designs, passed both slices and left the frozen tile open on its 'tool:' drop row alone, but was stopped after 2 hours 42 minutes before the kit-updated and the 1.1 tile's sign-off, since the tile's DRC windows take about 1.5 minutes each on this machine and the three tile sign-off runs take turns. The layouts that it built are byte-identical to those of the runs below, which give the 1.1 figures.
 
 | configuration | design | verdict | run |
 |---|---|---|---|
 | `hma_slice` | frozen slice, kit as installed | SIGNOFF PASS, 29 checks | release-2 |
-| `hma_tile` | frozen tile, kit as installed | SIGNOFF OPEN, only `ir` on its 'tool:' row | release-1 (release-2 not reached) |
+| `hma_tile` | frozen tile, kit as installed | SIGNOFF OPEN, 29 checks pass, only `ir` on its 'tool:' row | release-2 |
 | `hma_slice-eco` | kit-updated slice (1.0 and 1.1) | SIGNOFF PASS, 30 checks | release-2 |
 | `hma_tile-eco` | kit-updated tile (1.0) | SIGNOFF OPEN, only `ir` on its 'tool:' row | release-1 (release-2 not reached) |
 | `hma_tile-eco2` | release 1.1 tile | SIGNOFF OPEN, 29 checks pass, only `ir` open on its 'tool:' row (`hma_tile-eco2:ir`, 4.73% at the slice centres); the stand-in passes | eco2-1 |
 
 The project's checks on the 1.1 tile all pass (run eco2-1): flat timing across both levels with insertion and skew, SLVT share, the drop at the tile's cells and the stand-in at the slice pins (1.70% at the slice pins, 2.13% with the slice's own drop), scan flush, four-state reset on the netlist and on the patched RTL, no banned cell, the frozen items against the kit-updated layout, and the equivalence of the 1.1 netlist with the patched RTL. The SRAM power miss of 1.0 stands, since 1.1 keeps the slice and its SRAMs.
 
-Time of each release run of `make signoff` from a clean checkout on 15 cores and 47 GB: release-1 (1.0, commit 684e248) 80 minutes on the machine of that session; a clean clone of eaa20e8 in a folder with no lock file beside it, which gave the same verdicts and figures, 123 minutes on the same core count; release-2 (1.1, commit 1c495e4) stopped unfinished after 2 hours 50 minutes (run release-2). From the commit after it, the tile's three sign-off runs take 12 jobs each instead of 6 and 8.
+Time of each release run of `make signoff` from a clean checkout on 15 cores and 47 GB: release-1 (1.0, commit 684e248) 80 minutes on the machine of that session; a clean clone of eaa20e8 in a folder with no lock file beside it, which gave the same verdicts and figures, 123 minutes on the same core count; release-2 (1.1, commit 1c495e4) stopped unfinished after 2 hours 42 minutes, with the frozen tile's sign-off alone taking 84 minutes. From the commit after it, the tile's three sign-off runs take 12 jobs each instead of 6 and 8.
 
 ### Release notes 1.1
 
