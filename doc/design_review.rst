@@ -263,7 +263,7 @@ Findings of the review of release 1.0, which hold for every release.
      - ``make signoff`` from a clean clone of the release in a folder with no lock beside it took 123 minutes, not the 80 that the README gave, on the same core count.
      - minor
      - The README states the time that each release run measured, with the run.
-     - README (Status: release 1.1), runs release-1 and release-2
+     - README (Status: release 1.1), runs release-1, release-2 and release-3
    * - V2
      - The directed run writes its O2 lines through the write buffer and never reads them back, so a corrupted parked line passes it.
      - serious
@@ -278,4 +278,4 @@ Findings of the review of release 1.0, which hold for every release.
      - The release run of 1.0 did not build the hand-off, so the integration notes' arc table came from an earlier build.
      - minor
      - ``make signoff`` ends with ``make handoff`` and ``make handoff-arcs`` for the frozen, kit-updated and 1.1 designs.
-     - not yet shown: run release-2 was stopped before its hand-off
+     - run release-3: ``make signoff`` built the hand-off sets ``frozen``, ``eco`` and ``eco2`` and the arc comparison, from which the integration notes' table comes

@@ -120,7 +120,7 @@ The SDC files are written by the timer after reading each mode's constraints on 
 Liberty against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-arcs`` compares the tile's Liberty with flat timing of the same mesh ports, with both levels' netlists and SPEF read together (the table is from the frozen layouts). The view's arcs are read at the clock and port slews and the 3 fF load of flat timing. The flat value is taken from the slack against the 290 ps budget, without the clock uncertainty, and counts from the clock arrival at the budgets' reference register, as the constraints do.
+``make handoff-arcs`` compares the tile's Liberty with flat timing of the same mesh ports, with both levels' netlists and SPEF read together. The table is from the frozen layouts, as ``make signoff`` built them in run release-3 (its ``build/handoff/arcs/compare.tsv``, which holds three ports of each kind at each corner; the rows below are a part of it). The view's arcs are read at the clock and port slews and the 3 fF load of flat timing. The flat value is taken from the slack against the 290 ps budget, without the clock uncertainty, and counts from the clock arrival at the budgets' reference register, as the constraints do.
 
 .. list-table::
    :header-rows: 1

@@ -325,3 +325,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (slice and frozen tile)
      - 8,966 and 8,881 frozen; 9,000 ECO'd slice
      - 41,895 and 36,752 synthesized
+   * - release-3
+     - 7b05215
+     - all, from a clean checkout
+     - make signoff of the frozen design, the kit-update ECO and release 1.1 in 4 h 13 min: slice PASS frozen and ECO'd, the three tiles OPEN on ir alone (each on its 'tool:' row, the analysis run again), every project check on the three designs passes but the listed SRAM power; hand-off sets of all three and the port-arc comparison built; every DEF identical to those of runs eco2-1 and release-2
+     - frozen +29.0 slice, +15.2 tile, +11.1 flat; ECO +11.2 slice, +6.1 tile, +4.8 flat; 1.1 +6.1 tile, +4.8 flat
+     - 0
+     - frozen +7.1 slice, +10.1 tile; ECO +10.8, +8.6; 1.1 +8.6
+     - 0
+     - 0 (47 of 234 windows at the slice, 344 of 1,720 at each tile)
+     - 8,966 and 8,881 frozen; 9,000 and 9,283 ECO; 9,285 (1.1 tile)
+     - 41,895 and 36,752 synthesized; 41,425 from the patched RTL

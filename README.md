@@ -8,24 +8,24 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ## Status: release 1.1
 
-Release 1.1 adds the register port's ERROR response to the kit-updated tile as a functional ECO and leaves release 1.0 as it was: the tree's RTL, bench, constraints and flow scripts are those of 1.0, `make signoff` still rebuilds and signs off the frozen design and the kit-update ECO, and the 1.1 changes are patches in `eco/v1.1` that the build applies to a copy. **Release 1.1 is not yet released**: its clean `make signoff` run (release-2, from commit 1c495e4) rebuilt all three designs, passed both slices and left the frozen tile open on its 'tool:' drop row alone, but was stopped after 2 hours 42 minutes before the kit-updated and the 1.1 tile's sign-off, since the tile's DRC windows take about 1.5 minutes each on this machine and the three tile sign-off runs take turns. The layouts that it built are byte-identical to those of the runs below, which give the 1.1 figures.
+Release 1.1 adds the register port's ERROR response to the kit-updated tile as a functional ECO and leaves release 1.0 as it was: the tree's RTL, bench, constraints and flow scripts are those of 1.0, `make signoff` still rebuilds and signs off the frozen design and the kit-update ECO, and the 1.1 changes are patches in `eco/v1.1` that the build applies to a copy. Release 1.1 is commit 7b05215, run through `make signoff` from a clean checkout (run release-3, which rebuilt all three designs to GDS, signed off the five configurations, ran the project's checks on the three designs and built the hand-off of all three). The commits after it add that run's record and these notes, and change no design, flow or sign-off input.
 
 | configuration | design | verdict | run |
 |---|---|---|---|
-| `hma_slice` | frozen slice, kit as installed | SIGNOFF PASS, 29 checks | release-2 |
-| `hma_tile` | frozen tile, kit as installed | SIGNOFF OPEN, 29 checks pass, only `ir` on its 'tool:' row | release-2 |
-| `hma_slice-eco` | kit-updated slice (1.0 and 1.1) | SIGNOFF PASS, 30 checks | release-2 |
-| `hma_tile-eco` | kit-updated tile (1.0) | SIGNOFF OPEN, only `ir` on its 'tool:' row | release-1 (release-2 not reached) |
-| `hma_tile-eco2` | release 1.1 tile | SIGNOFF OPEN, 29 checks pass, only `ir` open on its 'tool:' row (`hma_tile-eco2:ir`, 4.73% at the slice centres); the stand-in passes | eco2-1 |
+| `hma_slice` | frozen slice, kit as installed | SIGNOFF PASS, 29 checks | release-3 |
+| `hma_tile` | frozen tile, kit as installed | SIGNOFF OPEN, 29 checks pass, only `ir` on its 'tool:' row | release-3 |
+| `hma_slice-eco` | kit-updated slice (1.0 and 1.1) | SIGNOFF PASS, 30 checks | release-3 |
+| `hma_tile-eco` | kit-updated tile (1.0) | SIGNOFF OPEN, 30 checks pass, only `ir` on its 'tool:' row | release-3 |
+| `hma_tile-eco2` | release 1.1 tile | SIGNOFF OPEN, 30 checks pass, only `ir` open on its 'tool:' row (`hma_tile-eco2:ir`, 4.73% at the slice centres); the stand-in passes | release-3 |
 
-The project's checks on the 1.1 tile all pass (run eco2-1): flat timing across both levels with insertion and skew, SLVT share, the drop at the tile's cells and the stand-in at the slice pins (1.70% at the slice pins, 2.13% with the slice's own drop), scan flush, four-state reset on the netlist and on the patched RTL, no banned cell, the frozen items against the kit-updated layout, and the equivalence of the 1.1 netlist with the patched RTL. The SRAM power miss of 1.0 stands, since 1.1 keeps the slice and its SRAMs.
+The project's checks on the 1.1 tile all pass (run release-3, with the figures of run eco2-1): flat timing across both levels with insertion and skew, SLVT share, the drop at the tile's cells and the stand-in at the slice pins (1.70% at the slice pins, 2.13% with the slice's own drop), scan flush, four-state reset on the netlist and on the patched RTL, no banned cell, the frozen items against the kit-updated layout, and the equivalence of the 1.1 netlist with the patched RTL. The SRAM power miss of 1.0 stands, since 1.1 keeps the slice and its SRAMs: it is the only miss of run release-3, whose `make signoff` therefore exits with an error on it alone. The tile's drop analysis was run again in full in release-3 with sign-off 1.6d and reads as before, so its three 'tool:' rows stay.
 
-Time of each release run of `make signoff` from a clean checkout on 15 cores and 47 GB: release-1 (1.0, commit 684e248) 80 minutes on the machine of that session; a clean clone of eaa20e8 in a folder with no lock file beside it, which gave the same verdicts and figures, 123 minutes on the same core count; release-2 (1.1, commit 1c495e4) stopped unfinished after 2 hours 42 minutes, with the frozen tile's sign-off alone taking 84 minutes. From the commit after it, the tile's three sign-off runs take 12 jobs each instead of 6 and 8.
+Time of each release run of `make signoff` from a clean checkout on 15 cores and 47 GB: release-1 (1.0, commit 684e248) 80 minutes on the machine of that session; a clean clone of eaa20e8 in a folder with no lock file beside it, which gave the same verdicts and figures, 123 minutes on the same core count; release-2 (1.1, commit 1c495e4) stopped unfinished after 2 hours 42 minutes, with the frozen tile's sign-off alone taking 84 minutes at 6 jobs; release-3 (1.1, commit 7b05215) 4 hours 13 minutes, of which the three tile sign-off runs, which take turns at 12 jobs, took 56 to 61 minutes each.
 
 ### Release notes 1.1
 
 - A transfer to an offset with no register, a write to STATUS, DROPPED or ID, and a write of any size but a word get the two-cycle AHB-Lite ERROR response and change nothing. An ERROR whose first cycle has shown always ends, even across a fabric reset. From 1.1 on the bridge must pass `ahb_hresp` on (Faille-HMA integration notes, Register port).
-- The 1.1 tile is the kit-updated tile with 19 cells added near the register block (17 gates and two scan flops, which join the fabric clock's chain), and no cell of it removed, resized or moved. Its views are the hand-off set `eco2` of `make handoff`; the slice's are those of the kit update. The hand-off has not yet been built by a release run.
+- The 1.1 tile is the kit-updated tile with 19 cells added near the register block (17 gates and two scan flops, which join the fabric clock's chain), and no cell of it removed, resized or moved. Its views are the hand-off set `eco2` of `make handoff`; the slice's are those of the kit update. Run release-3 built the hand-off sets of all three designs (18 files each, listed in their MANIFEST) and the port-arc comparison of the integration notes.
 - The directed bench run now reads back its O2 lines, and CI compares one MAC column's multiply with the exact product over all 65,536 weight and activation pairs (`make booth-exhaustive`), which shows the surviving Booth-digit mutant equivalent.
 
 ## Status: release 1.0
@@ -115,19 +115,19 @@ After the freeze the kit update bans every SLVT cell at the minimum drive of its
 
 | figure | release 1.1 tile | run |
 |---|---|---|
-| verdict | SIGNOFF OPEN, 29 checks pass, only `ir` open on its 'tool:' row | eco2-1 |
-| [frozen] (ports, pins, pin order, outline, M8 and M9) | 6 of 6 items unchanged | eco2-1 |
-| frozen items of the project's check against the kit-updated tile | outline, the six slices, supply wiring, the 60 designed clock cells and the clock entry unchanged | eco2-1 |
-| cells added, removed, resized, moved | 19, 0, 0, 0, all in the register block (`u_regs`) | eco2-1 |
-| nets rerouted | 46 of 62,424 (see run eco2-1) | eco2-1 |
-| scan | 9 tile chains shift, 99,025 flops; the fabric chain holds 212 | eco2-1 |
-| setup at SS, hold at FF (sign-off) | +6.1 ps, +8.6 ps | eco2-1 |
-| flat across both levels, updated kit | register paths +4.8 ps setup, +8.6 ps hold; mesh ports +46.4 ps setup, +10.7 ps hold | eco2-1 |
-| clock insertion and skew (flat) | 637.0 ps (limit 650), skew 78.7 ps at SS (limit 120); fabric clock 74.7 ps, skew 2.7 ps | eco2-1 |
-| SLVT share | 12.3% | eco2-1 |
-| power | 400.9 mW | eco2-1 |
-| static drop | sign-off 4.73% at the slice centres, open with its 'tool:' row; stand-in 1.70% on VDD and 1.68% on VSS at the slice pins, 2.13% with the slice's own | eco2-1 |
-| equivalence with the patched RTL | proved | eco2-1 |
+| verdict | SIGNOFF OPEN, 30 checks pass, only `ir` open on its 'tool:' row (29 in eco2-1, which wrote the record with `--record` and so did not run `record`) | release-3 |
+| [frozen] (ports, pins, pin order, outline, M8 and M9) | 6 of 6 items unchanged | eco2-1, release-3 |
+| frozen items of the project's check against the kit-updated tile | outline, the six slices, supply wiring, the 60 designed clock cells and the clock entry unchanged | eco2-1, release-3 |
+| cells added, removed, resized, moved | 19, 0, 0, 0, all in the register block (`u_regs`) | eco2-1, release-3 |
+| nets rerouted | 46 of 62,424 (see run eco2-1) | eco2-1, release-3 |
+| scan | 9 tile chains shift, 99,025 flops; the fabric chain holds 212 | eco2-1, release-3 |
+| setup at SS, hold at FF (sign-off) | +6.1 ps, +8.6 ps | eco2-1, release-3 |
+| flat across both levels, updated kit | register paths +4.8 ps setup, +8.6 ps hold; mesh ports +46.4 ps setup, +10.7 ps hold | eco2-1, release-3 |
+| clock insertion and skew (flat) | 637.0 ps (limit 650), skew 78.7 ps at SS (limit 120); fabric clock 74.7 ps, skew 2.7 ps | eco2-1, release-3 |
+| SLVT share | 12.3% | eco2-1, release-3 |
+| power | 400.9 mW | eco2-1, release-3 |
+| static drop | sign-off 4.73% at the slice centres, open with its 'tool:' row; stand-in 1.70% on VDD and 1.68% on VSS at the slice pins, 2.13% with the slice's own | eco2-1, release-3 |
+| equivalence with the patched RTL | proved | eco2-1, release-3 |
 | function (1.1 bench) | 12 runs pass; coverage 100% of lines and branches; mutants 29 of 30 and 19 of 20; 17 of 17 mutants of the new logic caught (`make eco2-mutants`) | eco2-1 |
 
 ## Building and testing
