@@ -142,6 +142,7 @@ include checks/power.mk
 include eco/eco.mk
 include flow/handoff.mk
 include eco/v1.1/release.mk
+include eco/v1.2/release.mk
 
 # SIGN-OFF, outside CI
 # Both levels from their sources to GDS, then two branches side by side,
