@@ -18,6 +18,11 @@ EQUIV_CLOCKS_hma_tile := clk_core clk_fabric
 EQUIV_CONSTANTS := scan_en=0 test_mode=0
 EQUIV_SCAN_OUTPUTS := scan_out
 
+# Spare flops taken into use, as INSTANCE=REGISTER: the copy of the netlist
+# names each after the synthesized register that it holds.
+EQUIV_RENAME_hma_slice ?=
+EQUIV_RENAME_hma_tile ?=
+
 # Block pins that the copy of the netlist ties to a constant before the
 # proof, as BLOCK.PIN=VALUE. None: the tile's RTL wires the slices' chains as
 # the layout does.
@@ -65,7 +70,8 @@ equiv-$(1): $$($(1)_EQUIV)/in/ref.v $$(EQUIV_NETLIST_$(1)) $$(EQUIV_SYNTH_$(1))/
 	  --copy $$($(1)_EQUIV)/in/netlist.v --reference $$($(1)_EQUIV)/in/ref.v --stages $$($(1)_EQUIV)/in/stages \
 	  --job $$($(1)_EQUIV)/job.yaml $$(EQUIV_LIBS:%=--lib %) $$(EQUIV_CLOCKS_$(1):%=--clock %) \
 	  $$(EQUIV_CONSTANTS:%=--constant %) $$(EQUIV_SCAN_OUTPUTS:%=--remove-port %) \
-	  $$(EQUIV_TIES_$(1):%=--tie-box-pin %) --threads $$(THREADS) --budget $$(EQUIV_BUDGET),$$($(1)_EQUIV)/job.log)
+	  $$(EQUIV_TIES_$(1):%=--tie-box-pin %) $$(EQUIV_RENAME_$(1):%=--rename-register %) \
+	  $$(if $$(EQUIV_RENAME_$(1)),--synth $$(EQUIV_SYNTH_$(1))/$(1).v) --threads $$(THREADS) --budget $$(EQUIV_BUDGET),$$($(1)_EQUIV)/job.log)
 	@cd "$$$$(realpath $$($(1)_EQUIV))" && { $$(call prove_equal,job.yaml) > eqcheck.out 2>&1; echo $$$$? > exit_code; }
 	@grep -h "Verdict:" $$($(1)_EQUIV)/eqcheck.out || tail -20 $$($(1)_EQUIV)/eqcheck.out
 	@test "$$$$(cat $$($(1)_EQUIV)/exit_code)" = 0 -a -s $$($(1)_EQUIV)/report.json || \

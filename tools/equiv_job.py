@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--tie-box-pin", action="append", default=[])
+    parser.add_argument("--rename-register", action="append", default=[])
+    parser.add_argument("--synth")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800)
     arguments = parser.parse_args()
@@ -133,6 +135,22 @@ def main():
         width = box_pin_width(boxes, box, pin)
         module, count = tie_box_pin(module, box, pin, (1 << width) - 1 if level else 0, width)
         print(f"equiv_job: {box}.{pin} tied to {level} on {count} instances")
+    # A spare flop that a metal change took into use keeps its name in the
+    # layout. It takes the name of the synthesized register that it holds,
+    # so that the hints pair the two.
+    for item in arguments.rename_register:
+        match = re.fullmatch(r"([\w.$\[\]]+)=([\w.$\[\]]+)", item)
+        if not match or not arguments.synth:
+            fail(f"--rename-register {item} is not INSTANCE=REGISTER, or --synth is missing")
+        instance, register = match.group(1), match.group(2)
+        synth = open(arguments.synth).read()
+        names = sorted(set(re.findall(r"^\s*\w+\s+(\\" + re.escape(register) + r"\$\S*)\s", synth, re.M)))
+        if len(names) != 1:
+            fail(f"{arguments.synth}: {len(names)} registers named {register}, not 1")
+        module, count = re.subn(r"(^\s*\w+\s+)" + re.escape(instance) + r"(\s)", lambda m: m.group(1) + names[0] + " " + m.group(2).lstrip(" "), module, flags=re.M)
+        if count != 1:
+            fail(f"{count} instances named {instance} in {arguments.netlist}, not 1")
+        print(f"equiv_job: {instance} renamed {names[0]} in the netlist copy")
     with open(arguments.copy, "w") as copy:
         copy.write(text[:start] + module + text[end:])
 
