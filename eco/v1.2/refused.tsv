@@ -1,5 +1,6 @@
 # REFUSED INTERRUPT ON SPARES
-# kind, function, then pin=net. A net is new:NAME (made here), net:NAME (a
+# kind, function (for a flop, the RTL register it holds), then pin=net.
+# A net is new:NAME (made here), net:NAME (a
 # net of the 1.2 base), pin:INSTANCE/PIN (the net on that pin before the
 # change), port:NAME (behind the input port's buffer) or output:NAME (into
 # the output port's buffer, before the change). Nets of the base:
@@ -13,7 +14,7 @@
 #   _38051_        its inverse
 
 # IRQ_STATUS BIT 1
-flop	refused	D=new:refused_next	QN=new:refused_n
+flop	u_regs.irq_refused	D=new:refused_next	QN=new:refused_n
 inv	refused	A=new:refused_n	Y=new:refused
 inv	write_data_1_n	A=port:ahb_hwdata[1]	Y=new:write_data_1_n
 nand2	status_write_n	A=net:_32530_	B=net:_13973_	Y=new:status_write_n
@@ -21,7 +22,7 @@ oa21	refused_kept	A1=new:status_write_n	A2=new:write_data_1_n	B=new:refused	Y=ne
 ao21	refused_next	A1=net:net7955	A2=new:refused_kept	B=net:eco2_net42789	Y=new:refused_next
 
 # IRQ_ENABLE BIT 1
-flop	enable_refused	D=new:enable_refused_next	QN=new:enable_refused_n
+flop	u_regs.irq_enable_refused	D=new:enable_refused_next	QN=new:enable_refused_n
 inv	enable_refused	A=new:enable_refused_n	Y=new:enable_refused
 nor2	enable_write	A=net:_38051_	B=net:_12263_	Y=new:enable_write
 nor2	enable_kept	A=new:enable_refused_n	B=net:_38050_	Y=new:enable_kept

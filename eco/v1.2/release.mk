@@ -160,7 +160,8 @@ eco3-checks:
 eco4-equiv: $(ECO4_TILE)/final.v $(ECO4_SYNTH)/hma_tile.v $(ECO4_SRC)/applied
 	rm -rf $(ECO4_TILE)/equiv
 	$(MAKE) equiv-hma_tile EQUIV_NETLIST_hma_tile=$(ECO4_TILE)/final.v hma_tile_EQUIV=$(ECO4_TILE)/equiv \
-	  EQUIV_SYNTH_hma_tile=$(ECO4_SYNTH) EQUIV_RTL_hma_tile=$(ECO4_SRC)/rtl
+	  EQUIV_SYNTH_hma_tile=$(ECO4_SYNTH) EQUIV_RTL_hma_tile=$(ECO4_SRC)/rtl \
+	  EQUIV_RENAME_hma_tile="$$(awk -F'\t' '$$2 == "flop" { print $$1 "=" $$3 }' $(ECO4_TILE)/reports/spares_taken.txt)"
 
 eco4-frozen: $(ECO3_TILE)/final.def $(ECO4_TILE)/final.def
 	$(COMPARE_FROZEN) $(ECO3_TILE)/final.def $(ECO4_TILE)/final.def --macro hma_slice --clock-cells 'clock_.*'
@@ -186,5 +187,10 @@ eco4-checks:
 	$(MAKE) eco4-changes || failed="$$failed eco4-changes"; \
 	$(MAKE) eco4-equiv || failed="$$failed eco4-equiv"; \
 	if [ -n "$$failed" ]; then echo "eco4-checks: missed:$$failed"; exit 1; fi
+
+# HAND-OFF
+# The 1.2 tile's views, with the spared slice's.
+$(eval $(call handoff_rules,eco4,$(ECO4_TILE),$(ECO3_SLICE),$(UPDATED_KIT),$(UPDATED)))
+handoff: handoff-eco4
 
 include eco/v1.2/checks.mk
