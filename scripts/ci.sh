@@ -55,6 +55,8 @@ signoff_step() {
   step tile_function signoff_step build/signoff/ci-hma_tile signoff/hma_tile.toml --only lock,design,bench,coverage,mutants -j 4
   step release_1_1_function make eco2-bench ECO2_BENCH_CHECKS=lock,design,bench,coverage
   step release_1_1_mutants make eco2-mutants
+  step release_1_2_function make eco4-bench ECO4_BENCH_CHECKS=lock,design,bench,coverage
+  step release_1_2_mutants make eco4-mutants
   echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
 ) &
 function_job=$!

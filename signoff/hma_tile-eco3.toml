@@ -35,7 +35,7 @@ reason = "release 1.2 adds spare cells, their ties and their clock and scan wire
 
 # DROP ANALYSIS
 # Each slice is the spared one and is charged its own sign-off power with
-# the updated kit (59.7 mW, run slice-eco-1).
+# the updated kit (59.7 mW, run eco3-1).
 [power]
 macro_mw.hma_slice = 59.7
 

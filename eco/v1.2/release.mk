@@ -123,7 +123,7 @@ ECO3_SLICE_RUN := build/signoff/hma_slice-eco3
 ECO3_TILE_RUN := build/signoff/hma_tile-eco3
 ECO4_TILE_RUN := build/signoff/hma_tile-eco4
 
-.PHONY: eco3-equiv eco3-frozen eco3-changes eco3-checks eco4-equiv eco4-frozen eco4-changes eco4-checks
+.PHONY: eco3-equiv eco3-frozen eco3-changes eco3-checks eco4-equiv eco4-equiv-fault eco4-frozen eco4-changes eco4-checks
 eco3-equiv: $(ECO3_SLICE)/final.v $(ECO3_TILE)/final.v $(ECO2_SYNTH)/hma_tile.v $(ECO2_SRC)/applied
 	rm -rf $(ECO3_SLICE)/equiv $(ECO3_TILE)/equiv
 	$(MAKE) equiv-hma_slice EQUIV_NETLIST_hma_slice=$(ECO3_SLICE)/final.v hma_slice_EQUIV=$(ECO3_SLICE)/equiv
@@ -153,6 +153,7 @@ eco3-checks:
 	$(MAKE) eco3-frozen || failed="$$failed eco3-frozen"; \
 	$(MAKE) spare-clock || failed="$$failed spare-clock"; \
 	$(MAKE) spare-report || failed="$$failed spare-report"; \
+	$(MAKE) spare-clock-fault spare-report-fault || failed="$$failed spare-faults"; \
 	$(MAKE) eco3-changes || failed="$$failed eco3-changes"; \
 	$(MAKE) eco3-equiv || failed="$$failed eco3-equiv"; \
 	if [ -n "$$failed" ]; then echo "eco3-checks: missed:$$failed"; exit 1; fi
@@ -162,6 +163,14 @@ eco4-equiv: $(ECO4_TILE)/final.v $(ECO4_SYNTH)/hma_tile.v $(ECO4_SRC)/applied
 	$(MAKE) equiv-hma_tile EQUIV_NETLIST_hma_tile=$(ECO4_TILE)/final.v hma_tile_EQUIV=$(ECO4_TILE)/equiv \
 	  EQUIV_SYNTH_hma_tile=$(ECO4_SYNTH) EQUIV_RTL_hma_tile=$(ECO4_SRC)/rtl \
 	  EQUIV_RENAME_hma_tile="$$(awk -F'\t' '$$2 == "flop" { print $$1 "=" $$3 }' $(ECO4_TILE)/reports/spares_taken.txt)"
+
+# With the two taken flops named after each other's register, the proof
+# must not pass.
+eco4-equiv-fault: $(ECO4_TILE)/final.v $(ECO4_SYNTH)/hma_tile.v $(ECO4_SRC)/applied
+	rm -rf $(ECO4_TILE)/equiv-fault
+	! $(MAKE) equiv-hma_tile EQUIV_NETLIST_hma_tile=$(ECO4_TILE)/final.v hma_tile_EQUIV=$(ECO4_TILE)/equiv-fault \
+	  EQUIV_SYNTH_hma_tile=$(ECO4_SYNTH) EQUIV_RTL_hma_tile=$(ECO4_SRC)/rtl \
+	  EQUIV_RENAME_hma_tile="$$(awk -F'\t' '$$2 == "flop" { spare[n] = $$1; register[n++] = $$3 } END { print spare[0] "=" register[1], spare[1] "=" register[0] }' $(ECO4_TILE)/reports/spares_taken.txt)"
 
 eco4-frozen: $(ECO3_TILE)/final.def $(ECO4_TILE)/final.def
 	$(COMPARE_FROZEN) $(ECO3_TILE)/final.def $(ECO4_TILE)/final.def --macro hma_slice --clock-cells 'clock_.*'
@@ -186,6 +195,7 @@ eco4-checks:
 	$(MAKE) spare-clock SPARE_TILE_AFTER=$(ECO4_TILE)/final.def || failed="$$failed spare-clock"; \
 	$(MAKE) eco4-changes || failed="$$failed eco4-changes"; \
 	$(MAKE) eco4-equiv || failed="$$failed eco4-equiv"; \
+	$(MAKE) eco4-equiv-fault || failed="$$failed eco4-equiv-fault"; \
 	if [ -n "$$failed" ]; then echo "eco4-checks: missed:$$failed"; exit 1; fi
 
 # HAND-OFF
@@ -193,4 +203,5 @@ eco4-checks:
 $(eval $(call handoff_rules,eco4,$(ECO4_TILE),$(ECO3_SLICE),$(UPDATED_KIT),$(UPDATED)))
 handoff: handoff-eco4
 
+include eco/v1.2/bench.mk
 include eco/v1.2/checks.mk
