@@ -145,22 +145,22 @@ include eco/v1.1/release.mk
 include eco/v1.2/release.mk
 
 # SIGN-OFF, outside CI
-# Both levels from their sources to GDS, then two branches side by side,
-# each with a log under build/logs. The frozen branch runs the sign-off
-# command at the slice and then at the tile, whose levels check reads the
-# slice's run, and the project's own checks on the same layouts. The ECO
-# branch starts from the frozen databases, runs the kit-update ECO of both
-# levels, its sign-off and the same checks on it with the updated kit, and
-# release 1.1 on the kit-updated tile beside it. The branches share only
-# what is built before they start. The ECO branch is the longer, so it gets
-# more of the sign-off command's cores. The tile's sign-off runs and the
-# sets of checks on the tile take one at a time (SIGNOFF_LOCK): two of them
-# side by side outgrew the machine's 47 GB, and the kernel killed a routing
-# check of one. Since they run one at a time, each takes most of the cores:
-# the tile's DRC windows are the longest part of the whole target. The
-# hand-off views of the three designs come last. Every step runs, and a
-# listed miss still fails here.
-.PHONY: signoff signoff-frozen signoff-eco signoff-eco2 checks
+# make signoff is the release run of 1.2. It rebuilds every design of the
+# chain from the sources (the frozen design, the kit update, 1.1, the 1.2
+# base and 1.2), signs off the configurations of 1.2 with the project's
+# checks on them, and builds the hand-off of every release. The spared
+# slice signs off while the tiles of the base and of 1.2 are drawn. The
+# tile's sign-off runs and the sets of checks on the tile take one at a
+# time (SIGNOFF_LOCK): two of them side by side outgrew the machine's 47 GB,
+# and the kernel killed a routing check of one. Since they run one at a
+# time, each takes most of the cores. Every step runs, and a listed miss
+# still fails here.
+#
+# make signoff-earlier signs off releases 1.0 and 1.1 as the release runs of
+# those releases did: a frozen branch (the sign-off command at the slice and
+# then at the tile, and the project's checks) beside an ECO branch (the kit
+# update, its sign-off and checks, and 1.1 on the kit-updated tile).
+.PHONY: signoff signoff-1.2 signoff-earlier signoff-frozen signoff-eco signoff-eco2 checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ECO_JOBS ?= 8
@@ -168,15 +168,41 @@ SIGNOFF_TILE_JOBS ?= 12
 SIGNOFF_LOCK = flock build/logs/tile.lock
 signoff: gds hma_slice-views kit-update
 	@mkdir -p build/logs; \
-	echo "signoff: frozen branch in build/logs/signoff-frozen.log, ECO branch in build/logs/signoff-eco.log"; \
+	echo "signoff: the chain in build/logs/chain.log, release 1.2 in build/logs/signoff-1.2.log"; \
+	failed=""; \
+	if $(MAKE) kit-eco eco2-tile eco3-slice > build/logs/chain.log 2>&1; then \
+	  $(MAKE) signoff-1.2 > build/logs/signoff-1.2.log 2>&1 || failed="$$failed 1.2"; \
+	else failed="$$failed chain"; tail -20 build/logs/chain.log; fi; \
+	$(MAKE) handoff handoff-arcs > build/logs/handoff.log 2>&1 || failed="$$failed handoff"; \
+	grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-1.2.log; \
+	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
+
+# The tiles of the base and of 1.2 are drawn while the spared slice signs
+# off; the base tile's levels check reads that run.
+signoff-1.2: eco3-slice
+	@mkdir -p build/logs; \
+	failed=""; \
+	signoff run signoff/hma_slice-eco3.toml -j $(SIGNOFF_JOBS) > build/logs/signoff-hma_slice-eco3.log 2>&1 & slice=$$!; \
+	$(MAKE) eco3-tile eco4-tile || failed="$$failed eco3-tile eco4-tile"; \
+	wait $$slice || failed="$$failed hma_slice-eco3"; \
+	cat build/logs/signoff-hma_slice-eco3.log; \
+	$(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco3.toml -j $(SIGNOFF_TILE_JOBS) || failed="$$failed hma_tile-eco3"; \
+	$(SIGNOFF_LOCK) $(MAKE) eco3-checks || failed="$$failed eco3-checks"; \
+	$(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco4.toml -j $(SIGNOFF_TILE_JOBS) || failed="$$failed hma_tile-eco4"; \
+	$(SIGNOFF_LOCK) $(MAKE) eco4-checks || failed="$$failed eco4-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-1.2: missed:$$failed"; exit 1; fi
+
+signoff-earlier: gds hma_slice-views kit-update
+	@mkdir -p build/logs; \
+	echo "signoff-earlier: frozen branch in build/logs/signoff-frozen.log, ECO branch in build/logs/signoff-eco.log"; \
 	$(MAKE) signoff-frozen > build/logs/signoff-frozen.log 2>&1 & frozen=$$!; \
 	$(MAKE) signoff-eco > build/logs/signoff-eco.log 2>&1 & eco=$$!; \
 	failed=""; \
 	wait $$frozen || failed="$$failed frozen"; \
 	wait $$eco || failed="$$failed eco"; \
-	$(MAKE) handoff handoff-arcs > build/logs/handoff.log 2>&1 || failed="$$failed handoff"; \
+	$(MAKE) handoff-frozen handoff-eco handoff-eco2 handoff-arcs > build/logs/handoff-earlier.log 2>&1 || failed="$$failed handoff"; \
 	grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-frozen.log build/logs/signoff-eco.log; \
-	if [ -n "$$failed" ]; then echo "signoff: missed in the branches:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff-earlier: missed in the branches:$$failed"; exit 1; fi
 
 signoff-frozen: gds hma_slice-views
 	@failed=""; \
