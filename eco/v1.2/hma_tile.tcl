@@ -15,7 +15,7 @@ proc tile_regions {block} {
   set used [dict create]
   list [list regs [unit_anchors $block $bins {u_regs.*} 14 used] clk_fabric] \
     [list sched [unit_anchors $block $bins {u_scheduler.*} 10 used] clk_core] \
-    [list spread [spread_anchors $block $bins 31 used] clk_core]
+    [list spread [spread_anchors $block $bins 31 used clk_core 20] clk_core]
 }
 
 # The core chains reach the tile's own flops after the last slice.

@@ -100,13 +100,33 @@ proc unit_anchors {block bins pattern count used_name} {
   return $anchors
 }
 
-proc spread_anchors {block bins count used_name} {
+# A spread group's flops must reach a leaf of their clock over a short
+# wire, so its bin lies within reach (in microns) of a leaf driver of that
+# clock. The channels between the slices hold logic cells but no leaf.
+proc spread_anchors {block bins count used_name clock_port reach} {
   upvar $used_name used
   set need [group_room $block]
+  set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set drivers {}
+  foreach leaf [free_running_leaves $block] {
+    lassign $leaf net port x y
+    if {$port eq $clock_port} {
+      lappend drivers [list $x $y]
+    }
+  }
   set candidates {}
   foreach bin [lsort -integer -index 0 [lsort -integer -index 1 $bins]] {
     lassign $bin column line area logic cx cy
     if {$area < $need || $logic == 0 || [dict exists $used [list $column $line]]} continue
+    set near 0
+    foreach driver $drivers {
+      lassign $driver x y
+      if {abs($x - $cx) + abs($y - $cy) <= $limit} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
     lappend candidates [list $column $line $cx $cy]
   }
   set candidates [lsort -integer -index 1 [lsort -integer -index 0 $candidates]]
@@ -304,7 +324,13 @@ proc add_spares {block regions in_ports} {
     lassign [inst_centre $flop] fx fy
     set clock [$flop findITerm CLK]
     $clock disconnect
-    $clock connect [nearest_leaf $leaves $clock_port $fx $fy]
+    set leaf [nearest_leaf $leaves $clock_port $fx $fy]
+    $clock connect $leaf
+    lassign [inst_centre [[net_driver $leaf] getInst]] lx ly
+    set distance [expr {double(abs($lx - $fx) + abs($ly - $fy)) / [$block getDbUnitsPerMicron]}]
+    if {$distance > 80} {
+      error "[$flop getName] lies [format %.0f $distance] um from its nearest leaf driver"
+    }
   }
   foreach entry $flops {
     lassign $entry flop clock_port
