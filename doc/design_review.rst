@@ -245,10 +245,80 @@ The register port's ERROR response (Faille-HMA interface, Register port) had the
      - From 1.1 on the bridge must pass ``ahb_hresp`` on (Faille-HMA integration notes, Register port).
      - integration notes
 
+Release 1.2
+-----------
+
+The plan for spare cells at both levels and the refused interrupt as a metal-only tile ECO had the same review, read against the register block, the clock structure, the frozen comparison and the release run's time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - About 60% of the slice's flops sit behind clock gates (MAC chunk and result registers, packer slots, bank control's read data), so a spare flop hung on the nearest leaf often lands on a gated clock that pulses only when its unit works. A later metal fix that uses it gets an enable that the RTL lacks and fails equivalence. At the tile, a leaf behind one of the kit update's 36 skew buffers gives a spare about 21 ps of deliberate skew.
+     - serious
+     - Spare flops hang on a leaf of the free-running tree only, with no clock gate or skew buffer between them and the clock port, and are stitched in front of a flop of that tree, so that no new scan link runs into a later clock.
+     - ``make spare-clock`` on the 1.2 base and the 1.2 tile; ``make spare-clock-fault`` (a spare moved onto a gated leaf fails)
+   * - S2
+     - At the slice, M2 to M5 carry supply and signal wires alike, so a [frozen] table that keeps the power layers reports every new tie, clock and chain wire and fails.
+     - serious
+     - The slice's [frozen] names no layer and the tile's only M8 and M9. The supply wiring below them is held by the project's own frozen-item check.
+     - ``hma_slice-eco3`` and ``hma_tile-eco3`` sign-off; ``make eco3-frozen``
+   * - S3
+     - The slice meets 63% at placement with 62.7%, and the kit update took it to about 62.95%. Spares at 1% of its instances (about 60 um²) take it to about 63.4%. The estimate of the room left was about seven groups.
+     - minor
+     - Slice spares take only the area left under 63% on the frozen basis, and the tile carries the larger pool. Counted from the unrounded areas (8,712.0 um² placed and 34.0 um² from the kit update over 13,887.9 um² of rows), 3.4 um² is left, which is two groups of 1.385 um², not seven.
+     - ``make spare-report``: 63.00% on the frozen basis with 0.6 um² to spare (run eco3-1)
+   * - R1
+     - Each refused kind (unmapped reads and writes of three sizes, writes to STATUS, DROPPED and ID, narrow and double-word writes to every writable register) must set the refused flag, and IDLE, BUSY and deselected cycles must not.
+     - serious
+     - The flag's set term is the next state of the ERROR's first-cycle register, so it follows the refusal decode of 1.1 exactly.
+     - ``+test=registers``; mutants ``set_without_hready``, ``set_without_hsel``, ``set_without_htrans``, ``set_by_any_transfer``
+   * - R2
+     - A refused transfer whose address phase meets the data phase of a W1C write of bit 1 loses its flag to the clear.
+     - serious
+     - A set wins over a clear in the same cycle.
+     - ``+test=registers``, refusal behind a clear; mutant ``clear_wins``
+   * - R3
+     - A W1C write of IRQ_STATUS that is itself refused (narrow) clears the flag that it sets.
+     - minor
+     - The clear needs a word write; a refused write stores nothing and only sets the flag.
+     - ``+test=registers``, narrow clears of sizes 0, 1 and 3; mutant ``clear_any_size``
+   * - R4
+     - Back-to-back refusals, and ``irq`` one cycle after the flag when enabled and never when disabled.
+     - minor
+     - ``irq`` is the OR of both enabled flags, from a register.
+     - ``+test=registers``; bus checker in every cycle; mutants ``irq_combinational``, ``enable_ignored``, ``irq_flags_unqualified``, ``set_one_cycle_late``
+   * - R5
+     - acc_done and refused set together, and the clear of one drops ``irq`` that the other still holds.
+     - serious
+     - Each bit is cleared by its own W1C bit and enabled by its own enable bit.
+     - ``+test=registers``, both flags; mutants ``clear_by_bit0``, ``irq_cross_enable``, ``irq_acc_done_unqualified``
+   * - R6
+     - A fabric reset in either ERROR cycle or one cycle before it leaves the flag set for a transfer that was lost, or keeps the flag or its enable through the reset.
+     - serious
+     - The set term holds the reset, and both new registers reset synchronously.
+     - ``+test=reset_fabric``, pulses in each ERROR cycle and the address phase; mutants ``reset_keeps_flag``, ``reset_keeps_enable``
+   * - R7
+     - A refused transfer in the first cycle after the fabric reset ends sets no flag, and refusals in mesh traffic disturb the mesh.
+     - minor
+     - The set term uses the synchronized reset of the same cycle as ``ahb_hreadyout``; the register port and the mesh share no logic.
+     - ``+test=reset_fabric``, refused right after release; ``+test=refused``
+   * - R8
+     - The change must use spares alone, and a wrong connection in the hand-drawn recipe would pass the layout checks.
+     - serious
+     - The recipe names the base's nets it uses; the 1.2 tile is proved equal to the 1.2 RTL, with the two taken flops named after their registers, and the proof fails with the names swapped.
+     - ``make eco4-equiv``, ``make eco4-equiv-fault``; ``hma_tile-eco4`` sign-off, ``[frozen]`` base layers
+
 Release review
 --------------
 
-Findings of the review of release 1.0, which hold for every release.
+Findings of the reviews of releases 1.0 and 1.1, which hold for every release.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +349,13 @@ Findings of the review of release 1.0, which hold for every release.
      - minor
      - ``make signoff`` ends with ``make handoff`` and ``make handoff-arcs`` for the frozen, kit-updated and 1.1 designs.
      - run release-3: ``make signoff`` built the hand-off sets ``frozen``, ``eco`` and ``eco2`` and the arc comparison, from which the integration notes' table comes
+   * - V5
+     - The pending row ``hma_tile-eco2:ir`` names its stand-in check but gives none of its figures, where the other tile rows give theirs.
+     - minor
+     - The row gives the stand-in's figures on the 1.1 tile: 1.70% on VDD and 1.68% on VSS at the slice pins, 2.13% with the slice's own drop (run release-3).
+     - ``signoff/pending``
+   * - V6
+     - The README's weaknesses of 1.0 still list the directed run's missing O2 read-back, which V2 has added to the bench.
+     - minor
+     - The weakness is taken off the list.
+     - README (Status: release 1.0)

@@ -18,7 +18,7 @@ Register port
 - The AHB-Lite port is a point-to-point slave. The bridge must return ``ahb_hreadyout`` on ``ahb_hready``, because ``ahb_hreadyout`` is 0 while the register block is in reset (and, from release 1.1 on, in the first cycle of an ERROR) and the address phase must wait with it.
 - ``ahb_hreadyout`` is 0 during a fabric reset. An AHB-Lite slave usually drives it high in reset. Here it is held low, so that a bridge that leaves reset first cannot complete a write that the register block would lose. In release 1.1 an ERROR that the reset overtakes still ends with its second cycle, in which ``ahb_hreadyout`` is 1 (Faille-HMA interface, Register port).
 - In release 1.0 ``ahb_hresp`` is always OKAY, so the bridge can tie its response to the master to OKAY. From release 1.1 on the tile answers a refused transfer with the two-cycle ERROR response, and the bridge must pass ``ahb_hresp`` on to the master, so that software sees the error.
-- ``irq`` is a level in the fabric domain.
+- ``irq`` is a level in the fabric domain. In release 1.2 it also rises for a refused transfer when IRQ_ENABLE bit 1 is set, so a refused write that the bridge posts, and whose ERROR reaches no software, still shows.
 
 Pins
 ----
@@ -49,7 +49,7 @@ The tile is fed from the chip's bumps over it, one rail every 40 um, with each b
 Hand-off views
 --------------
 
-``make handoff`` writes three sets of views with the same file names, one for each released design.
+``make handoff`` writes four sets of views with the same file names, one for each released design.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +70,12 @@ Hand-off views
      - 1.1
      - the kit-updated tile with the register port's ERROR response
      - updated
+   * - ``build/handoff/eco4``
+     - 1.2
+     - the 1.2 tile (spare cells, and the refused interrupt in metal) with the spared slice
+     - updated
 
-The sets written with the updated kit use its cell views and extraction rules in their Liberty and SPEF. The slice is unchanged in release 1.1, so the slice's views in ``build/handoff/eco2`` are those of the kit update. From release 1.1 on the chip integrates the views of ``build/handoff/eco2``, and the two 1.0 sets serve the 1.0 design only. ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-eco2`` build one set each, and each set ends with a ``MANIFEST`` of checksums.
+The sets written with the updated kit use its cell views and extraction rules in their Liberty and SPEF. The slice is unchanged in release 1.1, so the slice's views in ``build/handoff/eco2`` are those of the kit update. In release 1.2 both levels carry spare cells, so ``build/handoff/eco4`` holds the spared slice's views. From release 1.2 on the chip integrates the views of ``build/handoff/eco4``. The 1.1 set serves the 1.1 design and the two 1.0 sets the 1.0 design only. ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-eco2`` and ``make handoff-eco4`` build one set each, and each set ends with a ``MANIFEST`` of checksums.
 
 Every set holds the views below.
 
@@ -116,6 +120,53 @@ Each Liberty corner is written in a session of its own, because with several cor
 The kit's extraction rules hold a single model (``DensityModel 0``), and sign-off extracts once and uses that SPEF at every corner. The three SPEF files are therefore one extraction under three names. The target stops if the rules ever hold more than one model, because each corner would then need an extraction of its own.
 
 The SDC files are written by the timer after reading each mode's constraints on the final layout with all three corners loaded. Every port budget then names its reference register with ``-reference_pin``, so the files stand alone.
+
+Spare cells
+-----------
+
+From release 1.2 on both levels carry spare cells for fixes in metal alone (Faille-HMA specification, Release 1.2). A group holds one NAND2, one NOR2, two inverters, a buffer, an AO21, an OA21, an XOR2, two scan flops and the tie cell that holds their inputs low. Every spare is named ``spare_REGION_NN_KIND``, so a fix finds the free ones by name: a gate is free while its output is open, and a flop while its D pin is on its group's tie net (``spare_REGION_NN_tie``). Each flop is already clocked from a leaf of its clock's free-running tree and stitched into that clock's scan chain. The areas below are the spread of the groups' cells in the 1.2 base, in microns from the level's origin (run eco3-1, ``make spare-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - groups
+     - cells
+     - flop clock
+     - area (x, y)
+   * - slice
+     - ``bank``, beside bank control
+     - 1
+     - 11
+     - ``clk_core``
+     - 69 to 74, 59 to 60
+   * - slice
+     - ``conv``, beside convolution control
+     - 1
+     - 11
+     - ``clk_core``
+     - 19 to 24, 79 to 80
+   * - tile
+     - ``regs``, beside the register block
+     - 14
+     - 154
+     - ``clk_fabric``
+     - 3 to 29, 1 to 72
+   * - tile
+     - ``sched``, beside the scheduler
+     - 10
+     - 110
+     - ``clk_core``
+     - 12 to 28, 123 to 143
+   * - tile
+     - ``spread``, over the standard-cell area
+     - 31
+     - 341
+     - ``clk_core``
+     - 2 to 243, 3 to 418
+
+Release 1.2 takes 15 spares of the ``regs`` region into use for the refused interrupt (``build/eco4/hma_tile/reports/spares_taken.txt`` lists them). The flops ``spare_regs_00_flop_0`` and ``spare_regs_02_flop_1`` hold IRQ_STATUS bit 1 and IRQ_ENABLE bit 1. A later fix must not take these.
 
 Liberty against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Faille-HMA interface
 
 Faille-HMA is seen from outside through four interfaces: the mesh receive link, the mesh transmit link, the AHB-Lite register port and the interrupt. This document gives what is seen at each of them, fully enough to verify the tile from its ports. Sizes and codes are those of ``hma_pkg``.
 
-Releases 1.0 and 1.1 differ only in how the register port answers a transfer that it cannot carry out. Where a rule of the register port belongs to one release, it names that release. Every other rule holds for both.
+Releases 1.0, 1.1 and 1.2 differ only at the register port, in how it answers a transfer that it cannot carry out and, in release 1.2, in the interrupt flag that such a transfer sets. Where a rule of the register port belongs to some releases only, it names them. Every other rule holds for all three.
 
 Ports
 -----
@@ -272,7 +272,7 @@ Register port
 
 The register port is an AHB-Lite slave on ``clk_fabric``, with 32-bit registers at word offsets of ``ahb_haddr[11:0]``. Bits outside the listed fields read 0 and are not stored. ``ahb_hburst`` and ``ahb_hprot`` are not used. The bridge must return ``ahb_hreadyout`` on ``ahb_hready``, because this port has no other slave.
 
-In release 1.0 every transfer is answered with OKAY, and one that the port cannot carry out is ignored. In release 1.1 such a transfer is refused with the AHB-Lite ERROR response, so that software learns of the bad access.
+In release 1.0 every transfer is answered with OKAY, and one that the port cannot carry out is ignored. In release 1.1 such a transfer is refused with the AHB-Lite ERROR response, so that software learns of the bad access. Release 1.2 keeps the ERROR response and also records every refusal in an interrupt flag. A write that the bridge posts returns no response to software, and without the flag a refused posted write would be lost without trace.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -321,19 +321,19 @@ In release 1.0 every transfer is answered with OKAY, and one that the port canno
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] acc_done
+     - [0] acc_done, [1] refused (release 1.2)
    * - 0x020
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] acc_done
+     - [0] acc_done, [1] refused (release 1.2)
    * - 0x024
      - ID
      - RO
      -
      - [7:0] COLUMNS, [15:8] 6, [31:16] 0x484D
 
-MODE, SHAPE, BASE_A and BASE_O read back the values last written, committed or not. STATUS, DROPPED and the acc_done flag follow the core domain within a few fabric cycles. ``irq`` is IRQ_STATUS.acc_done AND IRQ_ENABLE[0], from a register.
+MODE, SHAPE, BASE_A and BASE_O read back the values last written, committed or not. STATUS, DROPPED and the acc_done flag follow the core domain within a few fabric cycles. The interrupt registers and ``irq`` are described under Interrupt below.
 
 Commit
 ~~~~~~
@@ -357,31 +357,39 @@ A transfer is a cycle with ``ahb_hsel`` = 1, ``ahb_htrans`` NONSEQ or SEQ and ``
    * - cycle or transfer
      - release 1.0
      - release 1.1
+     - release 1.2
    * - IDLE or BUSY cycle, or a cycle with ``ahb_hsel`` = 0
+     - OKAY, no wait state
      - OKAY, no wait state
      - OKAY, no wait state
    * - read of any size from a mapped offset
      - OKAY, no wait state
      - OKAY, no wait state
+     - OKAY, no wait state
    * - word write (``ahb_hsize`` = 2) to an RW, RW1C or WO register
+     - OKAY, no wait state, written
      - OKAY, no wait state, written
      - OKAY, no wait state, written
    * - write of any other size to a mapped offset
      - OKAY, no wait state, ignored
      - refused
+     - refused, sets IRQ_STATUS.refused
    * - write to STATUS, DROPPED or ID
      - OKAY, no wait state, ignored
      - refused
+     - refused, sets IRQ_STATUS.refused
    * - read from an unmapped offset
      - OKAY, no wait state, reads 0
      - refused
+     - refused, sets IRQ_STATUS.refused
    * - write to an unmapped offset
      - OKAY, no wait state, ignored
      - refused
+     - refused, sets IRQ_STATUS.refused
 
-In release 1.1 a refused transfer gets the two-cycle ERROR response and changes no register. The refusal is decided from the address phase, and the block registers the ERROR's first cycle at the clock edge that accepts the refused transfer. The master therefore sees the response in these cycles of the data phase:
+In releases 1.1 and 1.2 a refused transfer gets the two-cycle ERROR response. In release 1.1 it changes no register. In release 1.2 it changes no register but the refused flag (see Interrupt). The refusal is decided from the address phase, and the block registers the ERROR's first cycle at the clock edge that accepts the refused transfer. The master therefore sees the response in these cycles of the data phase:
 
-.. list-table:: ERROR response, release 1.1
+.. list-table:: ERROR response, releases 1.1 and 1.2
    :header-rows: 1
 
    * - data phase cycle
@@ -396,6 +404,55 @@ In release 1.1 a refused transfer gets the two-cycle ERROR response and changes 
 
 The read data of a refused read are not to be used.
 
+Interrupt
+~~~~~~~~~
+
+IRQ_STATUS holds the interrupt flags and IRQ_ENABLE an enable bit for each flag. Both registers read back every bit that they hold. Bit 1 of both exists in release 1.2 only. In releases 1.0 and 1.1 it reads 0 and is not stored.
+
+.. list-table:: Interrupt bits
+   :header-rows: 1
+
+   * - register
+     - bit
+     - name
+     - access
+     - releases
+     - meaning
+   * - IRQ_STATUS
+     - [0]
+     - acc_done
+     - RW1C
+     - all
+     - an accelerator run has ended, cleared by a word write with bit 0 set
+   * - IRQ_STATUS
+     - [1]
+     - refused
+     - RW1C
+     - 1.2
+     - a transfer has been refused (see Responses), cleared by a word write with bit 1 set
+   * - IRQ_ENABLE
+     - [0]
+     - acc_done
+     - RW
+     - all
+     - enables IRQ_STATUS.acc_done onto ``irq``
+   * - IRQ_ENABLE
+     - [1]
+     - refused
+     - RW
+     - 1.2
+     - enables IRQ_STATUS.refused onto ``irq``
+
+The refused flag follows these rules in release 1.2.
+
+- The flag is set at the clock edge that accepts the refused transfer, which is the edge that registers the first cycle of its ERROR. Refused reads set it as well as refused writes.
+- A word write to IRQ_STATUS clears the flag at the end of its data phase when bit 1 of the written data is 1, and leaves it when bit 1 is 0.
+- When a refusal and a clear fall on the same clock edge, the set wins and the flag stays 1.
+- A write to IRQ_STATUS of any size but a word is refused. It sets the flag and clears neither flag.
+- A refused transfer changes no register but this flag.
+
+``irq`` is the OR of the enabled flags, (IRQ_STATUS.acc_done AND IRQ_ENABLE[0]) OR (IRQ_STATUS.refused AND IRQ_ENABLE[1]), taken from a register. It therefore follows a change of a flag or of an enable bit one fabric cycle later. With IRQ_ENABLE[1] set, a refusal raises ``irq`` with the second cycle of its ERROR. In releases 1.0 and 1.1 the second term is 0.
+
 Fabric reset
 ~~~~~~~~~~~~
 
@@ -403,16 +460,21 @@ In this section the fabric reset is the reset at the synchronizer output (see Cl
 
 In release 1.0, ``ahb_hreadyout`` is 0 while the register block is in reset, from the fabric reset's assertion until its release, and at no other time, so no transfer is accepted then.
 
-In both releases a transfer in progress when the fabric reset is asserted, before any ERROR cycle, is lost whatever its kind. Its data phase waits through the reset with ``ahb_hreadyout`` low, completes with OKAY after the release and changes no register.
+In every release a transfer in progress when the fabric reset is asserted, before any ERROR cycle, is lost whatever its kind. Its data phase waits through the reset with ``ahb_hreadyout`` low, completes with OKAY after the release and changes no register. In release 1.2 such a transfer sets no flag either, because it never reaches the first cycle of an ERROR.
 
-Release 1.1 adds these rules:
+Releases 1.1 and 1.2 add these rules:
 
 - ``ahb_hreadyout`` is 0 in the first cycle of every ERROR as well as in reset.
 - An ERROR is never cut short. Once its first cycle has shown, its second cycle follows even if the fabric reset is asserted in between, and ``ahb_hreadyout`` falls one cycle later.
 - A transfer whose address phase is accepted in such a second cycle, with the fabric reset already asserted, is lost in the same way.
 - A transfer presented in the first cycle after the fabric reset ends is answered normally, and a refused one gets its ERROR.
 
-In both releases no control output of the register port (``ahb_hreadyout``, ``ahb_hresp``, ``irq``) is unknown after reset.
+Release 1.2 adds these rules:
+
+- The fabric reset clears IRQ_STATUS.refused and IRQ_ENABLE[1] together with the rest of both registers.
+- A refused transfer accepted in the first cycle after the fabric reset ends is refused and sets IRQ_STATUS.refused.
+
+In every release no control output of the register port (``ahb_hreadyout``, ``ahb_hresp``, ``irq``) is unknown after reset.
 
 Release 1.0 rules replaced in 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,6 +508,30 @@ The release 1.0 documents state the rules below, which hold for release 1.0 only
    * - "``ahb_hresp`` is OKAY on every transfer. ``ahb_hreadyout`` is low from the fourth fabric cycle of a fabric reset, and never falls outside one."
      - Faille-HMA test plan, Testbench
      - ``ahb_hresp`` is ERROR in both cycles of a refused transfer. ``ahb_hreadyout`` falls in an ERROR's first cycle, and an ERROR's second cycle can hold off its fall in a fabric reset by one cycle.
+
+Release 1.1 rules replaced in 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 documents state the rules below. The first two hold for release 1.1 alone and the last two for releases 1.0 and 1.1. In release 1.2 the rules of Register port, Responses and Interrupt above replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.1 text
+     - where it stands in release 1.1
+     - release 1.2
+   * - "In release 1.1 a refused transfer gets the two-cycle ERROR response and changes no register."
+     - Faille-HMA interface, Responses
+     - A refused transfer sets IRQ_STATUS.refused and changes no other register.
+   * - "A refused transfer changes no register without any new logic, because the write decode of release 1.0 stores nothing for it."
+     - Faille-HMA specification, Release 1.1
+     - The write decode still stores nothing for a refused transfer, and the refused flag is set from the refusal itself.
+   * - Rows IRQ_STATUS and IRQ_ENABLE of the register table, each with the field [0] acc_done alone. Together with "Bits outside the listed fields read 0 and are not stored." this makes bit 1 of both registers read 0.
+     - Faille-HMA interface, Register port
+     - Bit 1 of IRQ_STATUS is the refused flag (RW1C) and bit 1 of IRQ_ENABLE its enable (RW). Both read back.
+   * - "``irq`` is IRQ_STATUS.acc_done AND IRQ_ENABLE[0], from a register."
+     - Faille-HMA interface, Register port
+     - ``irq`` is the OR of both enabled flags, from a register.
 
 Accelerator
 -----------
@@ -517,5 +603,11 @@ Requests that meet
      - requests in the tile are lost with the mesh; the first flit after the credits return is served
    * - fabric reset in mid-traffic
      - a run in progress completes; the register port accepts its first transfer once hreadyout rises at the end of the reset
-   * - fabric reset during an ERROR (release 1.1)
+   * - fabric reset during an ERROR (releases 1.1 and 1.2)
      - the ERROR ends with its second cycle, then hreadyout stays low until the reset ends
+   * - a word write to IRQ_STATUS with bit 1 set, followed at once by a refused transfer (release 1.2)
+     - the refusal's set and the write's clear fall on one clock edge, the set wins, and IRQ_STATUS.refused stays 1
+   * - a narrow write to IRQ_STATUS with bit 1 set (release 1.2)
+     - refused, sets IRQ_STATUS.refused and clears neither flag
+   * - a run ends and a transfer is refused in the same cycle (release 1.2)
+     - both flags are set, each is cleared by its own bit, and ``irq`` stays high while either flag is set with its enable bit

@@ -384,6 +384,103 @@ In ``hma_regs`` the response is built as follows.
 - The first register resets synchronously like the rest of the block. The second has no reset, so that an ERROR whose first cycle has shown ends with its second cycle even when the fabric reset is asserted in between. It takes the first register's reset value one cycle later, well inside the minimum reset of 4 fabric cycles, so neither output is unknown after reset.
 - A refused transfer changes no register without any new logic, because the write decode of release 1.0 stores nothing for it.
 
+Release 1.2
+-----------
+
+Release 1.2 makes the block ready for metal-only fixes and then makes the first one. Spare cells are added in free sites of the released layouts at both levels, which gives the 1.2 base. The refused interrupt (Faille-HMA interface, Register port) is then wired onto spares of the base's tile in metal and vias alone. A refused transfer now sets IRQ_STATUS.refused, which software can enable onto ``irq``. The mesh links, the scheduler, the accelerator and the slice behave as in release 1.1.
+
+The released designs stay as they are and stay buildable. The RTL and bench changes of 1.2 are kept as patches in ``eco/v1.2``, which the build applies on top of those of ``eco/v1.1`` to a copy under ``build/eco4/src``.
+
+Spare cells
+~~~~~~~~~~~
+
+The 1.2 base is the kit-updated slice and the 1.1 tile with spare groups added (``signoff/hma_slice-eco3.toml``, ``signoff/hma_tile-eco3.toml``, run eco3-1). It has the function of the layouts that it starts from.
+
+A spare group is 11 cells of the updated kit, 1.385 um² in all. Every cell is LVT, and none is SLVT or banned by the kit update. The group's TIELOx1 ties every gate input and the D pins of both flops low, and every gate output is left open. Cells are named ``spare_REGION_NN_KIND``. REGION is ``regs`` or ``sched`` at the tile, ``bank`` or ``conv`` at the slice, or ``spread``. NN numbers the groups of a region from 00, and KIND is one of the kinds below.
+
+.. list-table:: Cells of a spare group (LVT masters, ``_ASAP7_75t_L``)
+   :header-rows: 1
+
+   * - kind
+     - master
+     - use
+   * - ``nand2_0``
+     - NAND2xp5
+     - two-input logic
+   * - ``nor2_0``
+     - NOR2xp33
+     - two-input logic
+   * - ``inv_0``, ``inv_1``
+     - INVx1, INVx2
+     - polarity
+   * - ``buf``
+     - BUFx2
+     - a hold or slew buffer
+   * - ``ao21``
+     - AO21x1
+     - and-or logic in one cell
+   * - ``oa21``
+     - OA21x2
+     - or-and logic in one cell
+   * - ``xor2``
+     - XOR2xp5
+     - parity and compare
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1
+     - new state, with scan
+   * - ``tielo``
+     - TIELOx1
+     - holds the unused inputs low
+
+The tile carries 55 groups, 605 cells, which is about 1% of its 60,350 own instances (run eco3-1).
+
+- 14 groups stand beside the register block, the control unit that a change of the registers touches. Their 28 flops are on the fabric clock.
+- 10 groups stand beside the scheduler, which holds the control of the core domain. Their flops are on the core clock.
+- 31 groups are spread over the standard-cell area, with their flops on the core clock.
+
+The slice takes only the area that its 63% utilization leaves on the frozen basis. The frozen placement holds 8,712.0 um² and the kit-update ECO added 34.0 um², over 13,887.9 um² of rows, which leaves 3.4 um² (run eco3-1). That is two groups, one beside bank control and one beside convolution control. A third group would take the slice over 63%. The design review's estimate of about seven groups came from the rounded figures 62.7% and 62.95%.
+
+Groups are placed by free area. The core is cut into 5 um bins, and the free row area of each bin is counted after fill is taken out. A group that belongs to a unit goes into the bin nearest the centre of the unit's cells whose free area is at least twice the group's cell area, one group to a bin. Spread groups go into bins that hold logic cells and have that room, taken evenly in rows from the south. The cells are then legalized into free sites with every other cell locked, and no existing cell moves. Because free sites near the register block are short, its groups spread up to about 70 um north of the block, and 7 of their 28 fabric flops lie within 15 um of it (run eco3-1).
+
+Spare flops
+~~~~~~~~~~~
+
+The clock pin of each spare flop joins the nearest leaf of the free-running tree of its clock. A leaf is on that tree when the clock port reaches it through buffers and inverters alone, with no clock gate and none of the skew buffers of the kit-update ECO between. About 60% of the slice's flops sit behind clock gates, and a spare there would get an enable that the RTL lacks. A leaf behind a skew buffer would give the spare about 21 ps of deliberate skew.
+
+Each spare flop is stitched into its clock's scan chain, on the scan enable net of the flop it follows. It goes behind the nearest chain flop whose next flop is also on the free-running tree, because a flop behind a gate is clocked later and the new link into it would miss hold. A hold round on the extraction then adds delay buffers where a new scan link misses hold. It added none at the slice and 28 at the tile (run eco3-1). Spares are marked dont_touch in the base.
+
+Frozen items
+~~~~~~~~~~~~
+
+The configuration ``hma_slice-eco3`` holds the placement (no cell of the starting layout moved or removed), the ports, pins, pin order and outline. It names no layer, because every supply layer of the slice below M8 also carries signal wires. The supply wiring of the slice is held by the project's own frozen-item check instead. ``hma_tile-eco3`` holds the same items and also M8 and M9.
+
+Refused interrupt in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.2 tile (``signoff/hma_tile-eco4.toml``, run eco4-1) takes the refused interrupt onto 15 spares of the register block's region of the 1.2 base. A hand-written recipe (``eco/v1.2/refused.tsv``) wires them in metal and vias alone.
+
+.. list-table:: Spares taken by the refused interrupt (run eco4-1)
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - SDFHx1
+     - 2
+   * - INV
+     - 3
+   * - NAND2
+     - 1
+   * - NOR2
+     - 3
+   * - OA21
+     - 1
+   * - AO21
+     - 5
+
+The two spare flops were already in the fabric chain and hold IRQ_STATUS bit 1 and IRQ_ENABLE bit 1. The gates form their next states, the new term of ``irq`` and read data bit 1.
+
+The recipe reuses nets of the base for the set term, the fabric reset, the word-write decode and the address decodes of IRQ_STATUS and IRQ_ENABLE, so the new logic needs no copy of them. The set term is the next state of the register that holds the ERROR's first cycle, which already includes the reset. The D pin of the ``irq`` register and the input of the ``ahb_hrdata[1]`` output buffer are moved onto new nets. No cell is added, removed, resized or moved, fill included. The configuration holds the base layers, the ports, pins, pin order and outline, and M8 and M9. Equivalence proves the changed tile equal to the 1.2 RTL.
+
 Verification
 ------------
 

@@ -193,6 +193,30 @@ The cases and the steps that cover them are listed in the design review (Faille-
    * - the first cycle's register without reset, the second cycle's register with a reset or dropped in reset
      - ``reset_fabric``
 
+Release 1.2
+-----------
+
+Release 1.2 adds the refused flag, bit 1 of IRQ_STATUS, with its enable in bit 1 of IRQ_ENABLE (Faille-HMA interface, Register port). Its model, vector and bench changes are patches in ``eco/v1.2`` that the build applies after those of 1.1 to a copy under ``build/eco4/src``. The 1.2 bench adds:
+
+- in the model, the flag set by every refused read or write and the clear and enable of both bits, with an accelerator run adding acc_done alone,
+- in the bus checker, its own copy of the flag and of IRQ_ENABLE, built from the transfers it sees. While IRQ_ENABLE bit 0 is 0 it holds ``irq`` to the flag AND enable bit 1 one cycle later, in every cycle, and it compares every read of IRQ_STATUS and IRQ_ENABLE,
+- a stop in the vector generator when a script waits for an ``irq`` level or reads an interrupt register value that the model does not give, which found the three 1.1 lines whose expectations change in 1.2,
+- new steps in ``registers``, ``reset_fabric`` and ``refused``, listed with the cases that they cover in the design review (Faille-HMA design review, Release 1.2).
+
+``make eco4-bench`` runs the patched model's unit tests (31) and the sign-off's function checks on the 1.2 configuration (``hma_tile-eco4``). ``make eco4-mutants`` applies 23 edits of the new logic, each to its own copy of ``hma_regs.sv``, and passes only when the 1.2 bench fails on every one and passes on the unedited copy. CI runs both, without the sign-off mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants of ``make eco4-mutants``
+     - run that catches them
+   * - a clear that wins over a set, the set term without ``ahb_hready``, ``ahb_hsel`` or ``ahb_htrans``, a set one cycle late, a set by any transfer, a clear of any size, any value, by bit 0, at IRQ_ENABLE or at any offset, the enable ignored or taken from bit 0, ``irq`` with the enables crossed, with either flag unqualified or combinational, a read-back bit missing or swapped (four)
+     - ``registers`` (the late set also in ``reset_fabric``)
+   * - a fabric reset that keeps the flag or its enable
+     - ``reset_fabric``
+
+Three mutants (the late set, ``irq`` combinational, the set term without ``ahb_hready``) are caught only by the bus checker's cycle-by-cycle ``irq`` check, and the model's reads miss them. While IRQ_ENABLE bit 0 is 1, the checker holds ``irq`` only to at least its refused part, because acc_done crosses from the core domain at a time that the bench cannot know. The refusal rule stands in three places (the model, the 1.2 checker and the 1.1 checker). The sign-off's random mutants put none into the new logic, so its coverage rests on ``make eco4-mutants``.
+
 Not covered here
 ----------------
 

@@ -46,7 +46,7 @@ What stays open, and why:
 - **DRC is sampled.** Each run checks 47 of 234 windows at the slice and 344 of 1,720 at the tile. Further seeds on the ECO'd layouts found no violation; together they reach 131 of the slice's 234 windows; the tile's distinct count is not known (the counting script can't place windows over the slices) (run release-1).
 - **SRAMs are black boxes** in the GDS, DRC and LVS (traced to their LEF pins; the kit has no LVS deck, so no device is extracted).
 
-Known weaknesses: the slice's 63% utilization is met at placement (62.7%) and not after the clock tree and hold repair (64.8%, run slice-final-1); the ECO'd clock insertion is 637.0 ps, 13 ps under its limit; the ECO's setup repair also moved 1,161 cells that it did not resize; one set of RC rules serves the slow and fast corners, so the SPEF per corner is one extraction; the directed bench run does not read back the O2 lines written from the write buffer; one mutant of 30 and one of 20 control mutants survive at each level.
+Known weaknesses: the slice's 63% utilization is met at placement (62.7%) and not after the clock tree and hold repair (64.8%, run slice-final-1); the ECO'd clock insertion is 637.0 ps, 13 ps under its limit; the ECO's setup repair also moved 1,161 cells that it did not resize; one set of RC rules serves the slow and fast corners, so the SPEF per corner is one extraction; one mutant of 30 and one of 20 control mutants survive at each level.
 
 ### Release notes 1.0
 
