@@ -164,7 +164,7 @@ From release 1.2 on both levels carry spare cells for fixes in metal alone (Fail
      - 31
      - 341
      - ``clk_core``
-     - 2 to 243, 3 to 418
+     - 3 to 48, 47 to 410
 
 Release 1.2 takes 15 spares of the ``regs`` region into use for the refused interrupt (``build/eco4/hma_tile/reports/spares_taken.txt`` lists them). The flops ``spare_regs_00_flop_0`` and ``spare_regs_02_flop_1`` hold IRQ_STATUS bit 1 and IRQ_ENABLE bit 1. A later fix must not take these.
 

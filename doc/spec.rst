@@ -440,14 +440,14 @@ The tile carries 55 groups, 605 cells, which is about 1% of its 60,350 own insta
 
 The slice takes only the area that its 63% utilization leaves on the frozen basis. The frozen placement holds 8,712.0 um² and the kit-update ECO added 34.0 um², over 13,887.9 um² of rows, which leaves 3.4 um² (run eco3-1). That is two groups, one beside bank control and one beside convolution control. A third group would take the slice over 63%. The design review's estimate of about seven groups came from the rounded figures 62.7% and 62.95%.
 
-Groups are placed by free area. The core is cut into 5 um bins, and the free row area of each bin is counted after fill is taken out. A group that belongs to a unit goes into the bin nearest the centre of the unit's cells whose free area is at least twice the group's cell area, one group to a bin. Spread groups go into bins that hold logic cells and have that room, taken evenly in rows from the south. The cells are then legalized into free sites with every other cell locked, and no existing cell moves. Because free sites near the register block are short, its groups spread up to about 70 um north of the block, and 7 of their 28 fabric flops lie within 15 um of it (run eco3-1).
+Groups are placed by free area. The core is cut into 5 um bins, and the free row area of each bin is counted after fill is taken out. A group that belongs to a unit goes into the bin nearest the centre of the unit's cells whose free area is at least twice the group's cell area, one group to a bin. Spread groups go into bins that hold logic cells and have that room and lie within 20 um of a leaf driver of the core clock, taken evenly in rows from the south. The channels between the slices hold logic cells but no clock leaf, and spares there would hang on leaves 150 to 215 um away (229 ps of clock slew in the first build of the base). The cells are then legalized into free sites with every other cell locked, and no existing cell moves. Because free sites near the register block are short, its groups spread up to about 70 um north of the block, and 8 of their 28 fabric flops lie within 15 um of it (run eco3-1). A spare flop farther than 80 um from its leaf driver stops the round.
 
 Spare flops
 ~~~~~~~~~~~
 
 The clock pin of each spare flop joins the nearest leaf of the free-running tree of its clock. A leaf is on that tree when the clock port reaches it through buffers and inverters alone, with no clock gate and none of the skew buffers of the kit-update ECO between. About 60% of the slice's flops sit behind clock gates, and a spare there would get an enable that the RTL lacks. A leaf behind a skew buffer would give the spare about 21 ps of deliberate skew.
 
-Each spare flop is stitched into its clock's scan chain, on the scan enable net of the flop it follows. It goes behind the nearest chain flop whose next flop is also on the free-running tree, because a flop behind a gate is clocked later and the new link into it would miss hold. A hold round on the extraction then adds delay buffers where a new scan link misses hold. It added none at the slice and 28 at the tile (run eco3-1). Spares are marked dont_touch in the base.
+Each spare flop is stitched into its clock's scan chain, on the scan enable net of the flop it follows. It goes behind the nearest chain flop whose next flop is also on the free-running tree, because a flop behind a gate is clocked later and the new link into it would miss hold. A hold round on the extraction then adds delay buffers where a new scan link misses hold. It found no hold miss at either level and added none (run eco3-1). Spares are marked dont_touch in the base.
 
 Frozen items
 ~~~~~~~~~~~~

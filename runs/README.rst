@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2, tile-eco-1 (whose power figure was added by a later run on the same layout, see its record) and eco2-1, which later sign-off runs are held to.
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2, tile-eco-1 (whose power figure was added by a later run on the same layout, see its record) eco2-1, and eco3-1 and eco4-1 (the 1.2 configurations), which later sign-off runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +336,25 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (47 of 234 windows at the slice, 344 of 1,720 at each tile)
      - 8,966 and 8,881 frozen; 9,000 and 9,283 ECO; 9,285 (1.1 tile)
      - 41,895 and 36,752 synthesized; 41,425 from the patched RTL
+   * - eco3-1
+     - 4f882ae
+     - both, release 1.2 base
+     - spare cells in free sites (2 groups at the slice, 55 at the tile), sign-off with the updated kit: slice SIGNOFF PASS; tile 29 passed, only ir failing, which its 'tool:' row, added after the run read the list, makes OPEN; every project check passes
+     - slice +10.9, tile +5.9 (sign-off), +4.8 (flat)
+     - 0
+     - slice +10.8, tile +1.5 (sign-off, FF)
+     - 0
+     - 0 (47 of 234 and 344 of 1,720 windows)
+     - 9,002 slice, 9,361 tile
+     - 60,957 tile placed, 605 spares
+   * - eco4-1
+     - 4f882ae
+     - tile, release 1.2
+     - the refused interrupt on 15 spares in metal and vias alone, sign-off with the 1.2 bench: 29 passed, only ir failing, which its 'tool:' row, added after the run read the list, makes OPEN; every project check passes, equivalence with the 1.2 RTL proved
+     - +5.8 (sign-off), +4.8 (flat)
+     - 0
+     - +1.5 (sign-off, FF)
+     - 0
+     - 0 (344 of 1,720 windows)
+     - 9,361
+     - 60,957 placed, 0 cells changed, 33 nets rerouted

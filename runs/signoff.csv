@@ -31,6 +31,22 @@ hma_slice-eco,setup_slack_ns,0.011168
 hma_slice-eco,synth_cells,41895
 hma_slice-eco,timed_endpoints,59720
 hma_slice-eco,wire_length_um,403837
+hma_slice-eco3,bench_acc_macs_per_column_cycle,8
+hma_slice-eco3,bench_spm_read_latency_cycles,11
+hma_slice-eco3,bench_spm_rx_flits_per_cycle,1
+hma_slice-eco3,bench_spm_tx_flits_per_cycle,1
+hma_slice-eco3,cell_area_um2,9002.39
+hma_slice-eco3,core_area_um2,13887.9
+hma_slice-eco3,die_area_um2,22563.3
+hma_slice-eco3,excepted_endpoints,0
+hma_slice-eco3,exceptions,4
+hma_slice-eco3,hold_slack_ns,0.01075
+hma_slice-eco3,period_ns,0.714
+hma_slice-eco3,power_mw,59.6919
+hma_slice-eco3,setup_slack_ns,0.010943
+hma_slice-eco3,synth_cells,41895
+hma_slice-eco3,timed_endpoints,59728
+hma_slice-eco3,wire_length_um,403887
 hma_tile,bench_acc_macs_per_column_cycle,8
 hma_tile,bench_spm_read_latency_cycles,11
 hma_tile,bench_spm_rx_flits_per_cycle,1
@@ -82,3 +98,37 @@ hma_tile-eco2,setup_slack_ns,0.006103
 hma_tile-eco2,synth_cells,41425
 hma_tile-eco2,timed_endpoints,54142
 hma_tile-eco2,wire_length_um,1.28949e+06
+hma_tile-eco3,bench_acc_macs_per_column_cycle,8
+hma_tile-eco3,bench_spm_read_latency_cycles,11
+hma_tile-eco3,bench_spm_rx_flits_per_cycle,1
+hma_tile-eco3,bench_spm_tx_flits_per_cycle,1
+hma_tile-eco3,cell_area_um2,9361.05
+hma_tile-eco3,core_area_um2,165384
+hma_tile-eco3,die_area_um2,166174
+hma_tile-eco3,excepted_endpoints,288
+hma_tile-eco3,exceptions,12
+hma_tile-eco3,hold_slack_ns,0.001506
+hma_tile-eco3,max_delays_ns,0.7
+hma_tile-eco3,period_ns,0.714
+hma_tile-eco3,power_mw,401.133
+hma_tile-eco3,setup_slack_ns,0.005886
+hma_tile-eco3,synth_cells,41425
+hma_tile-eco3,timed_endpoints,54362
+hma_tile-eco3,wire_length_um,1.2923e+06
+hma_tile-eco4,bench_acc_macs_per_column_cycle,8
+hma_tile-eco4,bench_spm_read_latency_cycles,11
+hma_tile-eco4,bench_spm_rx_flits_per_cycle,1
+hma_tile-eco4,bench_spm_tx_flits_per_cycle,1
+hma_tile-eco4,cell_area_um2,9361.05
+hma_tile-eco4,core_area_um2,165384
+hma_tile-eco4,die_area_um2,166174
+hma_tile-eco4,excepted_endpoints,288
+hma_tile-eco4,exceptions,12
+hma_tile-eco4,hold_slack_ns,0.001506
+hma_tile-eco4,max_delays_ns,0.7
+hma_tile-eco4,period_ns,0.714
+hma_tile-eco4,power_mw,401.133
+hma_tile-eco4,setup_slack_ns,0.00583
+hma_tile-eco4,synth_cells,41501
+hma_tile-eco4,timed_endpoints,54366
+hma_tile-eco4,wire_length_um,1.29259e+06

@@ -170,7 +170,10 @@ eco4-equiv-fault: $(ECO4_TILE)/final.v $(ECO4_SYNTH)/hma_tile.v $(ECO4_SRC)/appl
 	rm -rf $(ECO4_TILE)/equiv-fault
 	! $(MAKE) equiv-hma_tile EQUIV_NETLIST_hma_tile=$(ECO4_TILE)/final.v hma_tile_EQUIV=$(ECO4_TILE)/equiv-fault \
 	  EQUIV_SYNTH_hma_tile=$(ECO4_SYNTH) EQUIV_RTL_hma_tile=$(ECO4_SRC)/rtl \
-	  EQUIV_RENAME_hma_tile="$$(awk -F'\t' '$$2 == "flop" { spare[n] = $$1; register[n++] = $$3 } END { print spare[0] "=" register[1], spare[1] "=" register[0] }' $(ECO4_TILE)/reports/spares_taken.txt)"
+	  EQUIV_RENAME_hma_tile="$$(awk -F'\t' '$$2 == "flop" { spare[count] = $$1; register[count] = $$3; count++ } END { print spare[0] "=" register[1], spare[1] "=" register[0] }' count=0 $(ECO4_TILE)/reports/spares_taken.txt)"
+	@code=$$(cat $(ECO4_TILE)/equiv-fault/exit_code 2>/dev/null); \
+	  [ -n "$$code" ] && [ "$$code" != 0 ] || { echo "eco4-equiv-fault: the proof did not run to a verdict"; exit 1; }; \
+	  echo "eco4-equiv-fault: the swapped names end with exit $$code, as they must"
 
 eco4-frozen: $(ECO3_TILE)/final.def $(ECO4_TILE)/final.def
 	$(COMPARE_FROZEN) $(ECO3_TILE)/final.def $(ECO4_TILE)/final.def --macro hma_slice --clock-cells 'clock_.*'
