@@ -50,3 +50,8 @@ Function
 --------
 
 ``make eco4-bench`` on the 1.2 configuration: 31 model tests pass, and the sign-off's lock, design, bench (16 of 16), coverage (100% lines and branches) and mutants (29 of 30, 19 of 20, the survivors of 1.1) checks pass. ``make eco4-mutants``: 23 of 23 mutants of the new logic caught, the unedited copy passing.
+
+Hand-off
+--------
+
+``make handoff-eco4`` built the 1.2 set from these layouts: 18 files under ``build/handoff/eco4``, each listed in its ``MANIFEST``. The port-arc comparison was not run on it.
