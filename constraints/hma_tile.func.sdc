@@ -8,9 +8,9 @@ set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
 # TEST CONTROLS
-# Functional mode: scan shift is off and every clock gate follows its enable.
+# Functional mode: scan shift is off.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the reset synchronizers are in use and the mesh outputs are free.
+# Functional mode: every clock gate follows its enable and the mesh outputs are free.
 set_case_analysis 0 [get_ports test_mode]
 
 # MESH LINK

@@ -87,8 +87,10 @@ set_false_path -hold -from [get_ports rst_fabric_n]
 # The clocks are asynchronous. Every crossing passes a two-stage
 # synchronizer, as a level, a toggle, a Gray-coded count or a handshake whose
 # holding register is stable while its request is seen. The wire is bounded
-# to 700 ps, under one core cycle, so that the bits of a Gray count never
-# part by more than one step and held data settle before their request.
+# to 700 ps, under one core cycle, so that the bits of a Gray count part by
+# no more than one increment and held data settle before their request. A
+# core reset clears the count in one step of many bits, and the register
+# block hides the count until that step has passed its synchronizer.
 set_max_delay -ignore_clock_latency 700 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Asynchronous crossing: the setup side is bounded above, hold means nothing.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

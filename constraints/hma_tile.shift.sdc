@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 # TEST CONTROLS
 # Shift mode: every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: clock gates are held open and the resets come straight from the pins.
+# Shift mode: clock gates are held open and both mesh outputs held low.
 set_case_analysis 1 [get_ports test_mode]
 
 # MESH LINK

@@ -5,9 +5,9 @@ read_sdc $repair_sdc
 
 # The flow times scan_en as data, so that it gets a buffer tree and the shift
 # paths get the same hold repair as the functional ones. test_mode keeps its
-# functional value: in test mode both reset pins reach every register through
-# the synchronizers' bypass, and those paths would crowd out the repair of the
-# real ones. The sign-off modes hold both by case analysis.
+# functional value of 0: it only holds the clock gates open and the two mesh
+# outputs low, and held at 1 it would leave the gates' enable paths untimed
+# and unrepaired. The sign-off modes hold both by case analysis.
 unset_case_analysis [get_ports scan_en]
 
 # FIRST PLACEMENT
