@@ -143,6 +143,7 @@ include eco/eco.mk
 include flow/handoff.mk
 include eco/v1.1/release.mk
 include eco/v1.2/release.mk
+include eco/v1.3/release.mk
 
 # SIGN-OFF, outside CI
 # make signoff is the release run of 1.2. It rebuilds every design of the
