@@ -132,7 +132,7 @@ A flit is 288 bits. Bits [287:256] are the header field and bits [255:0] the pay
      -
    * - [16:13]
      - mask
-     - valid 64-bit lanes of a data flit, 0 in a head flit
+     - valid 64-bit lanes of a data flit, 0 in a HEAD or SINGLE flit
    * - [12:0]
      - reserved
      - sent as 0, ignored on receive
@@ -173,7 +173,7 @@ Other payload bits of a request head are ignored.
    * - [71:64]
      - READ_DATA, WRITE_ACK and ERROR: the request's length
    * - [127:96]
-     - ACC_DONE: run cycles, from the cycle in which the array starts to the cycle in which it finishes
+     - ACC_DONE: run cycles, from the cycle after the array starts to the cycle in which it finishes, both included (see Run timing)
    * - [159:128]
      - ACC_DONE: MAC cycles, from the first to the last cycle in which slice 0 multiplies, inclusive
 
@@ -231,7 +231,7 @@ Packets are framed by the flit kind, not by the length field.
 
 - A WRITE whose packet closes (TAIL) before ``lines`` data flits have arrived, or that is followed by a HEAD or SINGLE flit while it still expects data, ends with ERROR, cause short packet. The lines that did arrive stay written. A WRITE sent as a SINGLE flit is short at once and writes nothing. In the HEAD or SINGLE case the new flit starts a new request.
 - A WRITE that has received all its data flits is complete and gets WRITE_ACK, even if its last data flit was BODY. Its packet stays open until a TAIL, HEAD or SINGLE arrives.
-- These flits are dropped and counted in DROPPED: data flits beyond ``lines`` while the packet is still open, BODY or TAIL flits with no packet open, every data flit of a WRITE that was answered with ERROR for length or range, and BODY or TAIL flits after a READ or ACC sent as HEAD.
+- These flits are dropped and counted in DROPPED: data flits beyond ``lines`` while the packet is still open, BODY or TAIL flits with no packet open, every data flit of a WRITE that was answered with ERROR for length or range, and BODY or TAIL flits after a READ, ACC or unknown opcode sent as HEAD.
 - Every flit returns its credit, whether it is used or dropped.
 
 Link flow control
@@ -241,9 +241,9 @@ Each link is valid and credit based. A flit is transferred in each cycle in whic
 
 After the core reset ends (at the synchronizer output), the tile waits 8 cycles and then returns 8 receive credits, one per cycle. From then on it returns one credit for each flit that leaves its receive queues. Its transmit credit counter is 0 after reset, and the router returns its own buffer depth after its reset. A flit therefore never reaches a receiver that is still in reset.
 
-While ``test_mode`` is 1, ``mesh_tx_valid`` and ``mesh_rx_credit`` are held at 0. The core reset must be applied again after test mode.
+While ``test_mode`` is 1, ``mesh_tx_valid`` and ``mesh_rx_credit`` are held at 0. The core reset must be applied again after test mode. The SRAM contents are unspecified after scan shift, because the SRAM clock gates are open in test mode and the SRAM enables come from flops that shift with the chains.
 
-A response is sent without gaps: its data flits follow its head in consecutive cycles, unless the tile has no transmit credit.
+A response is sent without gaps, its data flits following its head in consecutive cycles, unless the tile has no transmit credit. A credit returned on ``mesh_tx_credit`` in cycle n can carry a flit from cycle n+3 on.
 
 Order of requests
 -----------------
@@ -254,7 +254,7 @@ Requests are served in two streams, reads and writes, each in arrival order. The
 - READ_DATA responses leave in the arrival order of their READs, and WRITE_ACK responses in the arrival order of their WRITEs. An ERROR for a READ or a WRITE takes the place of that request's normal response in its stream.
 - ACC is a barrier. It starts when every READ and WRITE that arrived before it has finished and its response has been queued. READs and WRITEs that arrive after it wait until the run has ended and ACC_DONE has been queued. While the array runs, the tile consumes no flit from its receive queues and returns no credit.
 - An ERROR for an ACC or for an unknown opcode may leave in any order relative to the responses of the other streams.
-- When a response to a WRITE and a response to a READ, ACC or unknown opcode are ready in the same cycle, the WRITE's goes first if the previous response on ``mesh_tx_*`` answered a READ, ACC or unknown opcode, and the other goes first if it answered a WRITE or if none has been sent since the core reset.
+- The order between a WRITE's response and a response to a READ, ACC or unknown opcode is free, with one bound. When both sides have a response ready to send, they take turns, so a response that is ready is passed by at most one response of the other side.
 - Two WRITEs to the same word are written in arrival order.
 
 Throughput
@@ -338,7 +338,7 @@ MODE, SHAPE, BASE_A and BASE_O read back the values last written, committed or n
 Commit
 ~~~~~~
 
-The array never sees a half-written set. A write of 1 to COMMIT copies the staged MODE, SHAPE, BASE_A and BASE_O into a committed set and marks it pending. When no transfer to the core is in flight, the pending set is copied into a holding register and moved into the core domain by a four-phase request and acknowledge handshake. The holding register has no reset and changes only when a transfer starts, so a reset of either domain never changes it while the core loads it. STATUS.update_pending is 1 from the COMMIT write until the core has acknowledged that set.
+The array never sees a half-written set. A write of 1 to COMMIT copies the staged MODE, SHAPE, BASE_A and BASE_O into a committed set and marks it pending. When no transfer to the core is in flight, the pending set is copied into a holding register and moved into the core domain by a four-phase request and acknowledge handshake. The holding register has no reset and changes only when a transfer starts, so a reset of either domain never changes it while the core loads it. STATUS.update_pending is 1 from the COMMIT write until the core has acknowledged that set, and also while the committed set is pushed again after a core reset and while the reset set is pushed after a fabric reset.
 
 - An ACC that starts after software has read update_pending as 0 following its COMMIT uses that committed set. An ACC that starts earlier uses the previous committed set. A run uses exactly one committed set, never parts of two.
 - The array runs on the snapshot taken at its start. A register write or COMMIT during a run takes effect at the next run.
@@ -443,11 +443,12 @@ IRQ_STATUS holds the interrupt flags and IRQ_ENABLE an enable bit for each flag.
      - 1.2
      - enables IRQ_STATUS.refused onto ``irq``
 
+When a flag is set and cleared on the same clock edge, the set wins and the flag stays 1. This holds for acc_done in every release and for refused in release 1.2.
+
 The refused flag follows these rules in release 1.2.
 
 - The flag is set at the clock edge that accepts the refused transfer, which is the edge that registers the first cycle of its ERROR. Refused reads set it as well as refused writes.
 - A word write to IRQ_STATUS clears the flag at the end of its data phase when bit 1 of the written data is 1, and leaves it when bit 1 is 0.
-- When a refusal and a clear fall on the same clock edge, the set wins and the flag stays 1.
 - A write to IRQ_STATUS of any size but a word is refused. It sets the flag and clears neither flag.
 - A refused transfer changes no register but this flag.
 
@@ -569,9 +570,16 @@ A shape is legal when width_blocks is 1 to 8, height is at least 1, in_channels 
 - ``4*weight_base + ceil(Cout*Cin*9 / 8) <= 2048``
 - ``4*out_base + Cout*H*W/2 <= 2048``
 
-Regions that overlap are legal, and their results are unspecified. A run writes only the results region.
+Regions may overlap. When the results region overlaps the activations region, the results of the run are unspecified. Every other overlap gives exact results, because the weights are read in full before the first result is written. A run writes only the results region.
 
-The array sustains 8 MACs per column in every cycle from its first to its last MAC, so MAC cycles equal ``H * width_blocks * Cin * 9``.
+Run timing
+~~~~~~~~~~
+
+The array sustains 8 MACs per column in every cycle from its first to its last MAC, so MAC cycles equal ``H * width_blocks * Cin * 9``. The weights are loaded first, and the first MAC falls in run cycle ``8 + Cout*(Cin + 2)``. The run ends 5 to 12 cycles after the last MAC, once every result is in its SRAM. For every legal shape the run cycles therefore lie between
+
+``8 + Cout*(Cin + 2) + MAC cycles + 4`` and ``8 + Cout*(Cin + 2) + MAC cycles + 11``.
+
+On an idle tile with its core copy loaded and transmit credits available, the first run cycle comes 9 cycles after the ACC's head flit was valid on ``mesh_rx_*``, and the ACC_DONE head is valid on ``mesh_tx_*`` 12 cycles after the last run cycle. The ACC_DONE head thus follows the ACC's head by its run cycles plus 20.
 
 Requests that meet
 ------------------

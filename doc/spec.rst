@@ -185,7 +185,7 @@ Accelerator mode
 
 Each slice runs the same shape on its own 16 KB. A column computes one output channel for eight horizontally adjacent output pixels: its eight MAC units each multiply an INT8 activation by the column's current INT8 weight and accumulate in 32 bits. The operand feed reads at most one 64-bit word per cycle and broadcasts one 8-byte vector per cycle to every column. Each column holds the 3x3 weights of all input channels in a local weight store, loaded from the staged weights before the first MAC (weight stationary). The accumulators are double buffered, so the MACs never wait for the output packer, which writes finished results two per word. Bank control arbitrates each SRAM on its own: the feed's read wins, and the packer holds up to two lines and writes each word when its SRAM is free.
 
-A run goes through its blocks row by row (y, then the block index), and inside a block through c, ky and kx, one tap per cycle. The weights are loaded first, one word per cycle, so the first MAC comes ``8 + Cout*(Cin + 2)`` cycles after ``acc_start``. ``acc_done`` follows the last MAC by 5 to about 11 cycles, once every result is in its SRAM, and all slices finish in the same cycle. ``acc_busy`` is high from the cycle after ``acc_start`` up to and including the ``acc_done`` cycle. The slice copies ``acc_shape`` in every idle cycle and freezes it at ``acc_start``. Words outside the image are not read. Because the weights are read in full before the first result is written, only results that overlap activations give unspecified results. ``xbar_rd_data`` changes only for crossbar reads and holds its value during a run.
+A run goes through its blocks row by row (y, then the block index), and inside a block through c, ky and kx, one tap per cycle. The weights are loaded first, one word per cycle, so the first MAC comes ``8 + Cout*(Cin + 2)`` cycles after ``acc_start``. ``acc_done`` follows the last MAC once every result is in its SRAM, within the bound of the interface document (Faille-HMA interface, Run timing), and all slices finish in the same cycle. ``acc_busy`` is high from the cycle after ``acc_start`` up to and including the ``acc_done`` cycle. The slice copies ``acc_shape`` in every idle cycle and freezes it at ``acc_start``. Words outside the image are not read. The weights are read in full before the first result is written, which lets the results region overlap the weights (Faille-HMA interface, Slice addresses). ``xbar_rd_data`` changes only for crossbar reads and holds its value during a run.
 
 Each SRAM has a small buffer for result words that lose it to a feed read: one slot up to 6 columns, two at 7 and three at 8. A cycle-level model of every shape with Cin from 1 to 3 shows this to be the least that never stalls the columns. Result words are written in no fixed order.
 
