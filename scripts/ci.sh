@@ -57,6 +57,9 @@ signoff_step() {
   step release_1_1_mutants make eco2-mutants
   step release_1_2_function make eco4-bench ECO4_BENCH_CHECKS=lock,design,bench,coverage
   step release_1_2_mutants make eco4-mutants
+  step release_1_3_function make eco5-bench ECO5_BENCH_CHECKS=lock,design,bench,coverage
+  step release_1_3_unit make eco5-regs-unit
+  step release_1_3_mutants make eco5-mutants
   echo "$passed $failed ${failures[*]:-}" > build/ci/function.result
 ) &
 function_job=$!

@@ -35,3 +35,5 @@ $(ECO5_SYNTH)/hma_tile.v: $(STAMPS)/eco5-synth.sha
 .PHONY: eco5-synth
 eco5-synth: $(ECO5_SYNTH)/hma_tile.v
 
+
+include eco/v1.3/bench.mk
