@@ -146,22 +146,24 @@ include eco/v1.2/release.mk
 include eco/v1.3/release.mk
 
 # SIGN-OFF, outside CI
-# make signoff is the release run of 1.2. It rebuilds every design of the
+# make signoff is the release run of 1.3. It rebuilds every design of the
 # chain from the sources (the frozen design, the kit update, 1.1, the 1.2
-# base and 1.2), signs off the configurations of 1.2 with the project's
-# checks on them, and builds the hand-off of every release. The spared
-# slice signs off while the tiles of the base and of 1.2 are drawn. The
-# tile's sign-off runs and the sets of checks on the tile take one at a
-# time (SIGNOFF_LOCK): two of them side by side outgrew the machine's 47 GB,
-# and the kernel killed a routing check of one. Since they run one at a
-# time, each takes most of the cores. Every step runs, and a listed miss
-# still fails here.
+# base, 1.2 and 1.3), signs off the spared slice and the 1.3 tile with the
+# project's checks on the tile, and builds the hand-off of every release.
+# The spared slice signs off while the tiles are drawn. The tile's sign-off
+# runs and the sets of checks on the tile take one at a time (SIGNOFF_LOCK):
+# two of them side by side outgrew the machine's 47 GB, and the kernel
+# killed a routing check of one. Since they run one at a time, each takes
+# most of the cores. Every step runs, and a listed miss still fails here.
+#
+# make signoff-1.2 signs off the configurations of 1.2 once the chain is
+# built, as the release run of 1.2 did.
 #
 # make signoff-earlier signs off releases 1.0 and 1.1 as the release runs of
 # those releases did: a frozen branch (the sign-off command at the slice and
 # then at the tile, and the project's checks) beside an ECO branch (the kit
 # update, its sign-off and checks, and 1.1 on the kit-updated tile).
-.PHONY: signoff signoff-1.2 signoff-earlier signoff-frozen signoff-eco signoff-eco2 checks
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-earlier signoff-frozen signoff-eco signoff-eco2 checks
 checks: simcheck timing-checks sram-power tile-ir tile-drop-standin
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ECO_JOBS ?= 8
@@ -169,14 +171,27 @@ SIGNOFF_TILE_JOBS ?= 12
 SIGNOFF_LOCK = flock build/logs/tile.lock
 signoff: gds hma_slice-views kit-update
 	@mkdir -p build/logs; \
-	echo "signoff: the chain in build/logs/chain.log, release 1.2 in build/logs/signoff-1.2.log"; \
+	echo "signoff: the chain in build/logs/chain.log, release 1.3 in build/logs/signoff-1.3.log"; \
 	failed=""; \
 	if $(MAKE) kit-eco eco2-tile eco3-slice > build/logs/chain.log 2>&1; then \
-	  $(MAKE) signoff-1.2 > build/logs/signoff-1.2.log 2>&1 || failed="$$failed 1.2"; \
+	  $(MAKE) signoff-1.3 > build/logs/signoff-1.3.log 2>&1 || failed="$$failed 1.3"; \
 	else failed="$$failed chain"; tail -20 build/logs/chain.log; fi; \
 	$(MAKE) handoff handoff-arcs > build/logs/handoff.log 2>&1 || failed="$$failed handoff"; \
-	grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-1.2.log; \
+	grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-1.3.log; \
 	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
+
+# The tiles of the base, 1.2 and 1.3 are drawn while the spared slice signs
+# off; the 1.3 tile's levels check reads that run.
+signoff-1.3: eco3-slice
+	@mkdir -p build/logs; \
+	failed=""; \
+	signoff run signoff/hma_slice-eco3.toml -j $(SIGNOFF_JOBS) > build/logs/signoff-hma_slice-eco3.log 2>&1 & slice=$$!; \
+	$(MAKE) eco3-tile eco4-tile eco5-tile || failed="$$failed eco3-tile eco4-tile eco5-tile"; \
+	wait $$slice || failed="$$failed hma_slice-eco3"; \
+	cat build/logs/signoff-hma_slice-eco3.log; \
+	$(SIGNOFF_LOCK) signoff run signoff/hma_tile-eco5.toml -j $(SIGNOFF_TILE_JOBS) || failed="$$failed hma_tile-eco5"; \
+	$(SIGNOFF_LOCK) $(MAKE) eco5-checks || failed="$$failed eco5-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-1.3: missed:$$failed"; exit 1; fi
 
 # The tiles of the base and of 1.2 are drawn while the spared slice signs
 # off; the base tile's levels check reads that run.

@@ -3,14 +3,16 @@
 # patched RTL (scripts/eco_patch.py), are added to the layout. Each line of
 # the patch is a cell or a register with its pins. A pin names a new net,
 # an input port (joined behind the port's buffer), the output of a register
-# that the layout holds, or the output port that it now drives.
+# that the layout holds, or the output port that it now drives. A rewire
+# line names a register that the layout holds and the net its data input
+# takes instead of its old one.
 proc read_patch {path} {
   set channel [open $path]
   set cells {}
   while {[gets $channel line] >= 0} {
     if {$line eq ""} continue
     set fields [split $line \t]
-    if {[llength $fields] < 4 || [lindex $fields 0] ni {cell register}} {
+    if {[llength $fields] < 4 || [lindex $fields 0] ni {cell register rewire}} {
       error "$path: a line that is not understood: $line"
     }
     lappend cells $fields
@@ -57,13 +59,13 @@ proc port_output_pin {block name} {
   return $driver
 }
 
-proc patch_net {block key nets} {
+proc patch_net {block key nets {prefix eco2}} {
   upvar $nets made
   lassign [split $key :] kind name pin
   switch $kind {
     net {
       if {![dict exists $made $name]} {
-        dict set made $name [odb::dbNet_create $block eco2_net[string map {_ ""} $name]]
+        dict set made $name [odb::dbNet_create $block ${prefix}_net[string map {_ ""} $name]]
       }
       return [dict get $made $name]
     }
@@ -86,22 +88,28 @@ proc patch_net {block key nets} {
 }
 
 # Adds the patch at the given point and returns its registers. Old drivers
-# of the output ports are removed once they drive nothing.
-proc apply_patch {cells location} {
+# of the output ports and of the rewired inputs are removed once they drive
+# nothing. New cells and nets take the prefix.
+proc apply_patch {cells location {prefix eco2}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set nets [dict create]
   set registers {}
   set old_drivers {}
+  set rewires {}
   foreach fields $cells {
     lassign $fields kind name master_name
+    if {$kind eq "rewire"} {
+      lappend rewires $fields
+      continue
+    }
     if {$kind eq "register"} {
       if {![regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive flavour]} {
         error "register $name is a $master_name, which has no scan twin"
       }
       set master_name SDF$edge${drive}_$flavour
     } else {
-      set name eco2_cell[string map {_ ""} $name]
+      set name ${prefix}_cell[string map {_ ""} $name]
     }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -127,7 +135,7 @@ proc apply_patch {cells location} {
           $iterm connect $old_net
           continue
         }
-        set net [odb::dbNet_create $block eco2_[string map {[ _ ] ""} [string range $key 7 end]]]
+        set net [odb::dbNet_create $block ${prefix}_[string map {[ _ ] ""} [string range $key 7 end]]]
         $old disconnect
         $old connect $net
         $iterm connect $net
@@ -137,7 +145,7 @@ proc apply_patch {cells location} {
         }
         continue
       }
-      $iterm connect [patch_net $block $key nets]
+      $iterm connect [patch_net $block $key nets $prefix]
     }
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
@@ -145,9 +153,66 @@ proc apply_patch {cells location} {
       lappend registers $inst
     }
   }
-  remove_dead_drivers $old_drivers
-  puts "eco2: [llength $cells] cells added, [llength $registers] of them registers, [llength $old_drivers] old output drivers removed"
+  foreach fields $rewires {
+    lassign $fields kind name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no register $name in the layout to rewire"
+    }
+    foreach pin_key [lrange $fields 3 end] {
+      lassign [split $pin_key =] pin key
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+        error "$name has no input $pin"
+      }
+      set old [$iterm getNet]
+      $iterm disconnect
+      if {$old ne "NULL" && [set driver [net_driver $old]] ne ""} {
+        lappend old_drivers [$driver getInst]
+      }
+      $iterm connect [patch_net $block $key nets $prefix]
+    }
+  }
+  set removed [remove_dead_cells $block [lmap inst $old_drivers {$inst getName}]]
+  puts "$prefix: [expr {[llength $cells] - [llength $rewires]}] cells added, [llength $registers] of them registers, [llength $rewires] registers rewired, $removed old cells removed"
   return $registers
+}
+
+# Cells that drive nothing any more are removed, and then the cells that
+# only they drove. The work list holds names, because one cell can feed
+# several removed ones and is gone by its second turn.
+proc remove_dead_cells {block names} {
+  set removed 0
+  while {[llength $names]} {
+    set inst [$block findInst [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$inst eq "NULL"} continue
+    set used 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+          set used 1
+        }
+      } elseif {[$iterm isInputSignal] && [set driver [net_driver $net]] ne ""} {
+        lappend inputs [[$driver getInst] getName]
+      }
+    }
+    if {$used} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    lappend names {*}$inputs
+  }
+  return $removed
 }
 
 # The new registers go into the fabric clock's chain behind the chain flop

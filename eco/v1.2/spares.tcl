@@ -228,14 +228,17 @@ proc chain_links {starts clock_port} {
   return $links
 }
 
-# A spare flop goes into the chain behind the chain flop of its clock
-# nearest to it, on that flop's scan enable net. Returns the flop it
+# A spare flop, or a new register, goes into the chain behind the chain
+# flop of its clock nearest to it, on that flop's scan enable net. A
+# register's own output net carries the chain on. A link into a dont_touch
+# spare is left, since its scan input cannot be moved. Returns the flop it
 # follows.
 proc stitch_spare {spare in_ports clock_port} {
   lassign [inst_centre $spare] x y
   set best ""
   foreach link [chain_links $in_ports $clock_port] {
     lassign $link flop next
+    if {[[$next getInst] isDoNotTouch]} continue
     lassign [inst_centre $flop] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -251,8 +254,11 @@ proc stitch_spare {spare in_ports clock_port} {
   $next disconnect
   [$spare findITerm SI] connect $previous
   [$spare findITerm SE] connect [iterm_net $flop SE]
-  set output [odb::dbNet_create [ord::get_db_block] [$spare getName]_scan]
-  [$spare findITerm QN] connect $output
+  set output [iterm_net $spare QN]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create [ord::get_db_block] [$spare getName]_scan]
+    [$spare findITerm QN] connect $output
+  }
   $next connect $output
   return $flop
 }
