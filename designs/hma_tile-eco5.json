@@ -73,9 +73,7 @@
       "+test=registers +cases=build/eco5/src/tests/cases",
       "+test=refused +cases=build/eco5/src/tests/cases",
       "+test=directed +cases=build/eco5/src/tests/cases",
-      "+test=model +cases=build/eco5/src/tests/cases",
-      "+test=fabric_status +cases=build/eco5/src/tests/cases",
-      "+test=fabric_done +cases=build/eco5/src/tests/cases"
+      "+test=model +cases=build/eco5/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

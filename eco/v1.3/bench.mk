@@ -64,19 +64,19 @@ ECO5_HIDDEN := assign dropped_hidden = in_reset_sync | (|reset_quiet);
 # release 1.2 had it, reading as in reset for two cycles after, and reset
 # low. The edit that joins two lines goes first, so that the range of the
 # next one still meets the instance's name.
-ECO5_RUNS.in_reset_fabric_reset := fabric_status
+ECO5_RUNS.in_reset_fabric_reset := reset_fabric
 ECO5_SED.in_reset_fabric_reset := \
   -e '/^    \.WIDTH (1)/{N;s/\.WIDTH (1)\n  ) u_sync_in_reset (/.WIDTH       (1),\n    .RESET_VALUE (1'"'"'b1)\n  ) u_sync_in_reset (/}' \
   $(call eco5_sync_reset,u_sync_in_reset)
-ECO5_RUNS.in_reset_fabric_reset_low := fabric_status
+ECO5_RUNS.in_reset_fabric_reset_low := reset_fabric
 ECO5_SED.in_reset_fabric_reset_low := $(call eco5_sync_reset,u_sync_in_reset)
-ECO5_RUNS.levels_fabric_reset := fabric_status
+ECO5_RUNS.levels_fabric_reset := reset_fabric
 ECO5_SED.levels_fabric_reset := $(call eco5_sync_reset,u_sync_levels)
-ECO5_RUNS.dropped_fabric_reset := fabric_status
+ECO5_RUNS.dropped_fabric_reset := reset_fabric
 ECO5_SED.dropped_fabric_reset := $(call eco5_sync_reset,u_sync_dropped)
-ECO5_RUNS.done_fabric_reset := reset_fabric fabric_done
+ECO5_RUNS.done_fabric_reset := reset_fabric
 ECO5_SED.done_fabric_reset := $(call eco5_sync_reset,u_sync_done)
-ECO5_RUNS.quiet_fabric_reset := fabric_status fabric_done
+ECO5_RUNS.quiet_fabric_reset := reset_fabric
 ECO5_SED.quiet_fabric_reset := -e 's/^    reset_quiet <= {reset_quiet\[1:0\], in_reset_sync};/    reset_quiet <= rst_fabric_n ? {reset_quiet[1:0], in_reset_sync} : 3'"'"'b111;/'
 ECO5_RUNS.count_stage_skipped := regs_unit
 ECO5_SED.count_stage_skipped := -e 's/dropped_count\[i\] = ^(dropped_late >> i)/dropped_count[i] = ^(dropped_sync >> i)/'
