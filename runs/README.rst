@@ -358,3 +358,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (344 of 1,720 windows)
      - 9,361
      - 60,957 placed, 0 cells changed, 33 nets rerouted
+   * - release-4
+     - f62de14
+     - all, from a clean checkout
+     - make signoff, the release run of 1.2, in 1 h 51 min: the chain rebuilt from the frozen design, slice PASS (1.2 base), base tile and 1.2 tile OPEN on ir alone (each on its 'tool:' row, the analysis run again), every project check on both passes, hand-off sets of all four releases' designs and the port-arc comparison built; every figure equal to runs eco3-1 and eco4-1
+     - +10.9 slice, +5.9 base tile, +5.8 1.2 tile, +4.8 flat
+     - 0
+     - +10.8 slice, +1.5 tiles
+     - 0
+     - 0 (47 of 234 windows at the slice, 344 of 1,720 at each tile)
+     - 9,361 (1.2 tile)
+     - 60,957 placed (1.2 tile)

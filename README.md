@@ -6,35 +6,35 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ![The routed slice: eight SRAMs in back-to-back pairs along the south edge, with the MAC columns, operand feed and bank control above them (run slice-final-1)](doc/images/slice_layout.png)
 
-## Status: release 1.2, built and signed off in development runs, release run pending
+## Status: release 1.2
 
-Release 1.2 adds spare cells to both levels (the 1.2 base) and then the refused-access interrupt as a change of metal and vias alone on the base's tile (Faille-HMA specification, Release 1.2). The released designs stay as they were: the frozen design, the kit-update ECO and the 1.1 ECO are built by the same scripts, and the 1.2 changes are `eco/v1.2`. No release commit of 1.2 exists yet: its clean `make signoff` (the release run below) has not been run. The figures here come from development runs eco3-1 and eco4-1 on layouts of commit 4f882ae.
+Release 1.2 adds spare cells to both levels (the 1.2 base) and then the refused-access interrupt as a change of metal and vias alone on the base's tile (Faille-HMA specification, Release 1.2). Release 1.2 is commit f62de14, run through `make signoff` from a clean checkout (run release-4, 1 hour 51 minutes): it rebuilt the whole chain from the frozen design to release 1.2, signed off the three 1.2 configurations with the project's checks on the base and the 1.2 tile, and built the hand-off of every release with the port-arc comparison. It exited with status 0. The commits after it add release 1.3, this run's record and these notes.
 
 | configuration | design | verdict | run |
 |---|---|---|---|
-| `hma_slice-eco3` | kit-updated slice with 2 spare groups (1.2 base) | SIGNOFF PASS, 29 checks | eco3-1 |
-| `hma_tile-eco3` | 1.1 tile with 55 spare groups, on the spared slice (1.2 base) | 29 checks pass, only `ir` fails; its 'tool:' row `hma_tile-eco3:ir` (4.73% at the slice centres) was added after the run had read the list, so the run printed FAIL where the row gives OPEN; the stand-in passes | eco3-1 |
-| `hma_tile-eco4` | release 1.2 tile (refused interrupt on 15 spares) | 29 checks pass, only `ir` fails, as for `hma_tile-eco3` (row `hma_tile-eco4:ir`); the stand-in passes | eco4-1 |
+| `hma_slice-eco3` | kit-updated slice with 2 spare groups (1.2 base) | SIGNOFF PASS, 30 checks | release-4 |
+| `hma_tile-eco3` | 1.1 tile with 55 spare groups, on the spared slice (1.2 base) | SIGNOFF OPEN, 30 checks pass, only `ir` open on its 'tool:' row (4.73% at the slice centres); the stand-in passes | release-4 |
+| `hma_tile-eco4` | release 1.2 tile (refused interrupt on 15 spares) | SIGNOFF OPEN, 30 checks pass, only `ir` open on its 'tool:' row; the stand-in passes | release-4 |
+
+Every figure below was measured again by run release-4 with the value of the development runs eco3-1 and eco4-1 that the row names.
 
 | figure | 1.2 base | 1.2 tile | run |
 |---|---|---|---|
 | spares | slice 2 groups, 22 cells, 2.77 um² (bank control, convolution control); tile 55 groups, 605 cells, 76.18 um², about 1% of its 60,350 own instances (14 groups by the register block with 28 fabric-clock flops, 10 by the scheduler, 31 spread) | 15 taken in the register block's region | eco3-1, eco4-1 |
 | utilization | slice 63.00% on the frozen basis (0.6 um² under 63%), 65.1% by the utilization script before and after; tile 34.3% before, 34.5% after | unchanged | eco3-1 |
 | cells added, removed, resized, moved | slice 22, 0, 0, 0; tile 605, 0, 0, 0 | 0, 0, 0, 0 (fill included) | eco3-1, eco4-1 |
-| nets rerouted | slice 113 of 51,194; tile 1,200 of 62,589 | 33 of 62,602, all of the register block's logic | eco3-1, eco4-1 |
-| [frozen] | slice placement, ports, pins, pin order, outline; tile the same and M8, M9: unchanged | base layers, ports, pins, pin order, outline, M8, M9: unchanged | eco3-1, eco4-1 |
-| setup at SS, hold at FF (sign-off) | slice +10.9, +10.8 ps; tile +5.9, +1.5 ps | +5.8, +1.5 ps | eco3-1, eco4-1 |
-| flat across both levels | setup +4.76 ps, hold +1.55 ps; core clock insertion 637.1 ps (637.0 before), skew 78.3 ps; fabric clock insertion 91.8 ps, skew 19.4 ps | setup +4.76 ps, hold +1.55 ps; insertion 637.1 ps, fabric 92.0 ps | eco3-1, eco4-1 |
-| spare flop clocks | 4 slice and 110 tile spare flops reach their clock port through buffers and inverters alone | the same, with the two taken flops | eco3-1, eco4-1 |
-| SLVT share | slice 4.3%, tile 12.2% | 12.2% | eco3-1 |
-| static drop | sign-off 4.73% at the slice centres ('tool:' row); stand-in 1.70% and 1.68% at the slice pins, 2.13% with the slice's own | the same | eco3-1, eco4-1 |
-| equivalence | slice with the tree's RTL, tile with 1.1's: proved | with the 1.2 RTL: proved | eco3-1, eco4-1 |
-| scan flush, four-state reset | 8 slice chains (14,448 flops), 9 tile chains (99,159 flops); 5 of 5 outputs known | the same on the 1.2 netlist and RTL | eco3-1, eco4-1 |
+| nets rerouted | slice 113 of 51,194; tile 1,200 of 62,589 | 33 of 62,602, all of the register block's logic | eco3-1, eco4-1, release-4 |
+| [frozen] | slice placement, ports, pins, pin order, outline; tile the same and M8, M9: unchanged | base layers, ports, pins, pin order, outline, M8, M9: unchanged | release-4 |
+| setup at SS, hold at FF (sign-off) | slice +10.9, +10.8 ps; tile +5.9, +1.5 ps | +5.8, +1.5 ps | release-4 |
+| flat across both levels | setup +4.76 ps, hold +1.55 ps; core clock insertion 637.1 ps (637.0 before), skew 78.3 ps; fabric clock insertion 91.8 ps, skew 19.4 ps | setup +4.76 ps, hold +1.55 ps; insertion 637.1 ps, fabric 92.0 ps | release-4 |
+| spare flop clocks | 4 slice and 110 tile spare flops reach their clock port through buffers and inverters alone | the same, with the two taken flops | release-4 |
+| SLVT share | slice 4.3%, tile 12.2% | 12.2% | release-4 |
+| static drop | sign-off 4.73% at the slice centres ('tool:' row); stand-in 1.70% and 1.68% at the slice pins, 2.13% with the slice's own | the same | release-4 |
+| equivalence | slice with the tree's RTL, tile with 1.1's: proved | with the 1.2 RTL: proved; with the taken flops' names swapped, undecided (exit 2), as it must be | release-4 |
+| scan flush, four-state reset | 8 slice chains (14,448 flops), 9 tile chains (99,159 flops); 5 of 5 outputs known | the same on the 1.2 netlist and RTL | release-4 |
 | function (1.2 bench) | | 12 runs pass, coverage 100% of lines and branches, 23 of 23 mutants of the new logic caught | eco4-1 |
 
-Targets and their last runs. `make signoff` is now the release run of 1.2: it rebuilds the whole chain (frozen, kit update, 1.1, the 1.2 base and 1.2) from a clean checkout, signs off `hma_slice-eco3`, `hma_tile-eco3` and `hma_tile-eco4` with their project checks, and builds the hand-off of every release; it has not yet run in this form, and from the development runs (chain about 75 minutes, slice sign-off beside it, two tile sign-offs of about 55 minutes at 12 jobs and two sets of checks of about 15 minutes) it is expected near four hours. `make signoff-earlier` signs off releases 1.0 and 1.1 as `make signoff` did for run release-3 (4 hours 13 minutes). `make eco3` and `make eco4-tile` build the 1.2 designs (about 20 minutes together), `make eco3-checks` and `make eco4-checks` run the project's checks on them (run eco3-1, eco4-1).
-
-Open for 1.2: the release run and the release commit; the tile's drop analysis on its 'tool:' rows, as on every tile configuration; a tile hold margin of +1.5 ps at FF on a spare flop's new scan link (the hold round repairs only misses); the fabric clock's skew rose from 2.7 to 19.4 ps because the register block's spare flops sit up to 72 um from its leaves, and only 8 of the 28 lie within 15 um of the block, since the hub strip around it has no free sites wide enough for a flop; the slice's room gives two spare groups, not the seven of the first estimate (Faille-HMA design review, S3).
+Open for 1.2: the tile's drop analysis on its 'tool:' rows, as on every tile configuration; a tile hold margin of +1.5 ps at FF on a spare flop's new scan link (the hold round repairs only misses); the fabric clock's skew rose from 2.7 to 19.4 ps because the register block's spare flops sit up to 72 um from its leaves, and only 8 of the 28 lie within 15 um of the block, since the hub strip around it has no free sites wide enough for a flop; the slice's room gives two spare groups, not the seven of the first estimate (Faille-HMA design review, S3); the port-arc comparison was run on the frozen set only.
 
 ### Release notes 1.2
 
@@ -171,9 +171,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the multiply of one MAC column over every weight and activation pair, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the same checks but the mutants on release 1.1 of the tile (`make eco2-bench`, which outside CI runs the mutants too), the bench's mutants of the release's refused-transfer logic (`make eco2-mutants`), the same function checks and mutants of release 1.2 (`make eco4-bench`, `make eco4-mutants`), the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. The multiply comparison also runs on a copy of the column whose digits lose their negative mark, which must fail, and on the surviving Booth mutant, which must pass. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 33 steps and closes with `N passed, N failed`.
+It runs the reference model's tests, the multiply of one MAC column over every weight and activation pair, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the same checks but the mutants on release 1.1 of the tile (`make eco2-bench`, which outside CI runs the mutants too), the bench's mutants of the release's refused-transfer logic (`make eco2-mutants`), the same function checks and mutants of release 1.2 (`make eco4-bench`, `make eco4-mutants`) and of release 1.3 with its unit test of the register block (`make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`), the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. The multiply comparison also runs on a copy of the column whose digits lose their negative mark, which must fail, and on the surviving Booth mutant, which must pass. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 36 steps and closes with `N passed, N failed`.
 
-`make signoff` (outside CI) builds both levels to GDS, runs the sign-off command in full at the slice and then at the tile, and then the project's own checks on the same layouts (`make checks`: scan flush, four-state reset, flat timing with insertion and skew, SLVT share, SRAM power, the drop at the tile's cells and the drop stand-in at the slice pins). It then runs the kit-update ECO of both levels, their sign-off, the same checks on them with the updated kit, the frozen-item and banned-cell checks and the equivalence proofs, and beside them release 1.1 on the kit-updated tile (`make eco2-tile`, its sign-off, `make eco2-checks`). It ends with the hand-off views of the three designs and the port arcs of the frozen tile (`make handoff handoff-arcs`). Every step runs, and any miss fails it, the listed SRAM power included. The tile's sign-off runs and check sets take turns, since two side by side outgrew 47 GB. The time of each release run is given under Status: release 1.1. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make booth-exhaustive`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make drc-reach` (further DRC seeds on the ECO'd layouts, and the windows checked in all), `make eco2-src`, `make eco2-synth`, `make eco2-tile`, `make eco2-checks`, `make eco2-equiv`, `make eco2-frozen`, `make eco2-changes`, `make eco2-bench`, `make eco2-mutants` (release 1.1), `make handoff` (the hand-off views of the frozen, the kit-updated and the 1.1 design, listed in the integration notes), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
+`make signoff` (outside CI) is the release run of release 1.3. It builds both levels to GDS and the whole chain of ECOs from them (the kit update, 1.1, the 1.2 base and 1.2, and 1.3), signs off the spared slice (`hma_slice-eco3`) while the tiles are drawn, then the 1.3 tile (`hma_tile-eco5`), runs the project's checks on it (`make eco5-checks`: scan flush, four-state reset on the netlist and the RTL, flat timing with insertion and skew, SLVT share, the drop at the tile's cells and the stand-in at the slice pins, banned cells, frozen items, the spare flops' clocks, the changes by unit, the patch's fault and the equivalence with the 1.3 RTL), and ends with the hand-off views of every release and the port arcs of the frozen tile (`make handoff handoff-arcs`). `make signoff-1.2`, once the chain is built, signs off the 1.2 base and the 1.2 tile with their checks as the release run of 1.2 did, and `make signoff-earlier` signs off releases 1.0 and 1.1 as their release runs did. Every step runs, and any miss fails it. The tile's sign-off runs and check sets take turns, since two side by side outgrew 47 GB. The time of each release run is given under Status with its release. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make booth-exhaustive`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make drc-reach` (further DRC seeds on the ECO'd layouts, and the windows checked in all), `make eco2-src`, `make eco2-synth`, `make eco2-tile`, `make eco2-checks`, `make eco2-equiv`, `make eco2-frozen`, `make eco2-changes`, `make eco2-bench`, `make eco2-mutants` (release 1.1), `make eco3`, `make eco4-tile`, `make eco3-checks`, `make eco4-checks`, `make eco4-bench`, `make eco4-mutants` (release 1.2), `make eco5-tile`, `make eco5-checks`, `make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`, `make eco5-picture` (release 1.3), `make handoff` (the hand-off views of every release, listed in the integration notes), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
 
 The project needs these installed tools: the sign-off command `signoff`, the synthesis, place-and-route, simulation and equivalence tools listed with their versions in `tools/README.rst` (which also says which tool runs each step), OpenROAD (pictures), KLayout with its Python module (GDS), Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest, and Debian's `rumur` for `make model`. `.ci/run` installs pytest and make. OpenROAD also extracts the routed layouts (see `tools/README.rst`).
 
@@ -187,7 +187,7 @@ The project needs these installed tools: the sign-off command `signoff`, the syn
 | `tb/` | self-checking testbench, and the project's SRAM model (the platform's ORs each write into the old word) |
 | `model/` | Python reference model and the generator of the bench's vectors |
 | `tests/cases/` | bench vectors written by the generator, and the model-checking scenarios |
-| `eco/` | the kit-update ECO's scripts, and in `eco/v1.1` the patches and scripts of release 1.1 |
+| `eco/` | the kit-update ECO's scripts, and in `eco/v1.1`, `eco/v1.2` and `eco/v1.3` the patches and scripts of releases 1.1, 1.2 and 1.3 |
 | `murphi/` | protocol and scheduler models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, placement, clock, routing and view scripts per level, on a small Tcl library |
