@@ -108,6 +108,10 @@ proc apply_patch {cells location {prefix eco2}} {
         error "register $name is a $master_name, which has no scan twin"
       }
       set master_name SDF$edge${drive}_$flavour
+      # The layout keeps a bus bit's brackets escaped in a register's name,
+      # as the netlist reader stores them. A bare bracket reads as a bus
+      # index in the parasitics, and the register's nets lose their RC.
+      set name [string map [list \[ \\\[ \] \\\]] $name]
     } else {
       set name ${prefix}_cell[string map {_ ""} $name]
     }

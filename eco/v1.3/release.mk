@@ -84,6 +84,13 @@ $(ECO5_TILE)/final.gds: $(STAMPS)/eco5-tile-gds.sha
 .PHONY: eco5-tile
 eco5-tile: $(ECO5_TILE)/final.gds $(ECO5_SYNTH)/hma_tile.v
 
+# The register block's region with the patch's cells, drawn off screen.
+$(ECO5_TILE)/patch.png: $(ECO5_TILE)/final.def eco/v1.3/picture.tcl
+	$(call run_logged,$(UPDATED) BUILD_DIR=$(ECO5_TILE) QT_QPA_PLATFORM=offscreen timeout 600 openroad -threads $(THREADS) -gui eco/v1.3/picture.tcl,$(ECO5_TILE)/picture.log)
+
+.PHONY: eco5-picture
+eco5-picture: $(ECO5_TILE)/patch.png
+
 # SIGN-OFF AND THE PROJECT'S CHECKS
 # The checks of release 1.2 on the 1.3 tile, with the spared slice and the
 # updated kit. The taken spares still carry the refused flag, so the proof
