@@ -315,6 +315,46 @@ The plan for spare cells at both levels and the refused interrupt as a metal-onl
      - The recipe names the base's nets it uses; the 1.2 tile is proved equal to the 1.2 RTL, with the two taken flops named after their registers, and the proof fails with the names swapped.
      - ``make eco4-equiv``, ``make eco4-equiv-fault``; ``hma_tile-eco4`` sign-off, ``[frozen]`` base layers
 
+Release 1.3
+-----------
+
+The faults of the register block's status crossings that release 1.3 mends, each with the case that shows it. They are in releases 1.0 to 1.2 alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the core loaded and DROPPED at 37, a read of STATUS or DROPPED presented during a fabric reset of 4 to 7 cycles is accepted when ``ahb_hreadyout`` rises and returns STATUS 0x3 or DROPPED 0. The status synchronizers are reset by the fabric reset, and ``ahb_hreadyout`` rises while their second stages still hold the reset values.
+     - serious
+     - The synchronizers of the in-reset level, the levels and the count have no reset and follow the core domain through a fabric reset.
+     - ``+test=reset_fabric``, status part; mutants ``in_reset_fabric_reset``, ``in_reset_fabric_reset_low``, ``levels_fabric_reset``, ``dropped_fabric_reset``
+   * - C2
+     - A run whose ACC_DONE head follows the rise of ``ahb_hreadyout`` after a fabric reset by 13 to 15 core cycles leaves acc_done at 0. The fabric reset sets the quiet window and the in-reset level, which block run-done edges for about four fabric cycles after the release, although a fabric reset clears no toggle.
+     - serious
+     - The quiet window and the in-reset level have no reset, so a fabric reset alone opens no window.
+     - ``+test=reset_fabric``, done part (fails on the 1.2 RTL); mutants ``quiet_fabric_reset``, ``done_fabric_reset``
+   * - C3
+     - DROPPED at 4,660 is cleared by a core reset 250 ps before a fabric edge, with bit i of the count arriving 40·i ps late, and reads 4,660, 4,608, 0. A Gray count crosses safely only one step at a time, and the clearing step changes many bits.
+     - serious
+     - The count takes a third stage and reads 0 while the in-reset level is seen and for three cycles after.
+     - ``make eco5-regs-unit``; mutants ``count_stage_skipped``, ``dropped_unmasked``, ``dropped_hidden_in_reset_only``, ``dropped_hidden_quiet_only``
+   * - C4
+     - The push acknowledge's synchronizer is cleared by a fabric reset too, so a push could start while an acknowledge from before the reset is still high.
+     - minor
+     - It has no reset either. No case at the ports shows the difference, because the minimum fabric reset of 4 cycles outlasts the acknowledge's fall.
+     - none at the ports; ``levels_fabric_reset`` restores the reset of the levels and the acknowledge together
+   * - C5
+     - The constraints and the tile flow say that test mode takes the resets past their synchronizers. ``hma_reset_sync`` has no bypass, and ``test_mode`` reaches only the clock gates and the two mesh outputs. The comment on the crossing bound says that the bits of a Gray count never part by more than one step, which holds for increments only.
+     - minor
+     - The comments say what the RTL does. No command changes.
+     - not applicable
+
 Release review
 --------------
 

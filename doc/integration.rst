@@ -49,7 +49,7 @@ The tile is fed from the chip's bumps over it, one rail every 40 um, with each b
 Hand-off views
 --------------
 
-``make handoff`` writes four sets of views with the same file names, one for each released design.
+``make handoff`` writes five sets of views with the same file names, one for each released design.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,12 @@ Hand-off views
      - 1.2
      - the 1.2 tile (spare cells, and the refused interrupt in metal) with the spared slice
      - updated
+   * - ``build/handoff/eco5``
+     - 1.3
+     - the 1.3 tile (the register block's status crossings mended) with the spared slice
+     - updated
 
-The sets written with the updated kit use its cell views and extraction rules in their Liberty and SPEF. The slice is unchanged in release 1.1, so the slice's views in ``build/handoff/eco2`` are those of the kit update. In release 1.2 both levels carry spare cells, so ``build/handoff/eco4`` holds the spared slice's views. From release 1.2 on the chip integrates the views of ``build/handoff/eco4``. The 1.1 set serves the 1.1 design and the two 1.0 sets the 1.0 design only. ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-eco2`` and ``make handoff-eco4`` build one set each, and each set ends with a ``MANIFEST`` of checksums.
+The sets written with the updated kit use its cell views and extraction rules in their Liberty and SPEF. The slice is unchanged in release 1.1, so the slice's views in ``build/handoff/eco2`` are those of the kit update. In release 1.2 both levels carry spare cells, so ``build/handoff/eco4`` holds the spared slice's views, and ``build/handoff/eco5`` holds the same slice views with the 1.3 tile. The chip integrates the views of ``build/handoff/eco5``. Each earlier set serves its own release only. ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-eco2``, ``make handoff-eco4`` and ``make handoff-eco5`` build one set each, and each set ends with a ``MANIFEST`` of checksums.
 
 Every set holds the views below.
 
@@ -166,7 +170,7 @@ From release 1.2 on both levels carry spare cells for fixes in metal alone (Fail
      - ``clk_core``
      - 3 to 48, 47 to 410
 
-Release 1.2 takes 15 spares of the ``regs`` region into use for the refused interrupt (``build/eco4/hma_tile/reports/spares_taken.txt`` lists them). The flops ``spare_regs_00_flop_0`` and ``spare_regs_02_flop_1`` hold IRQ_STATUS bit 1 and IRQ_ENABLE bit 1. A later fix must not take these.
+Release 1.2 takes 15 spares of the ``regs`` region into use for the refused interrupt (``build/eco4/hma_tile/reports/spares_taken.txt`` lists them). The flops ``spare_regs_00_flop_0`` and ``spare_regs_02_flop_1`` hold IRQ_STATUS bit 1 and IRQ_ENABLE bit 1. A later fix must not take these. Release 1.3 replaces the read-back of ``ahb_hrdata`` bits 0 to 15 with new cells, which removes three of the 15 (``spare_regs_01_ao21``, ``spare_regs_03_inv_0`` and ``spare_regs_05_ao21``). It takes no spare, so every spare that 1.2 left free is still free in 1.3.
 
 Liberty against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -335,6 +335,14 @@ In release 1.0 every transfer is answered with OKAY, and one that the port canno
 
 MODE, SHAPE, BASE_A and BASE_O read back the values last written, committed or not. STATUS, DROPPED and the acc_done flag follow the core domain within a few fabric cycles. The interrupt registers and ``irq`` are described under Interrupt below.
 
+In release 1.3 they follow the core domain across a fabric reset too, since a fabric reset alone leaves the core domain running.
+
+- A transfer accepted in the first cycle after the fabric reset ends reads STATUS.core_in_reset, core_loaded and acc_busy and DROPPED as the core domain holds them. STATUS.update_pending shows the push of the reset set (see Commit).
+- A run whose ACC_DONE head is valid on ``mesh_tx_*`` in or after the cycle in which ``ahb_hreadyout`` rises at the end of a fabric reset sets acc_done. A run whose ACC_DONE head leaves 3 or more core cycles before that rise can leave acc_done at 0, because the fabric reset clears IRQ_STATUS.
+- During a core reset DROPPED reads the count from before the reset until the register block sees the reset, 1 to 3 fabric cycles after the core reset begins at its synchronizer output. It then reads 0 until 4 to 6 fabric cycles after the core reset ends there, and after that the count of the flits dropped since the reset. It never reads a value that the count did not hold.
+
+The behaviour of releases 1.0 to 1.2 that release 1.3 changes is listed under Release 1.2 behaviour changed in 1.3.
+
 Commit
 ~~~~~~
 
@@ -509,6 +517,23 @@ The release 1.0 documents state the rules below, which hold for release 1.0 only
    * - "``ahb_hresp`` is OKAY on every transfer. ``ahb_hreadyout`` is low from the fourth fabric cycle of a fabric reset, and never falls outside one."
      - Faille-HMA test plan, Testbench
      - ``ahb_hresp`` is ERROR in both cycles of a refused transfer. ``ahb_hreadyout`` falls in an ERROR's first cycle, and an ERROR's second cycle can hold off its fall in a fabric reset by one cycle.
+
+Release 1.2 behaviour changed in 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 behave as below, which no document of theirs states. In release 1.3 the rules of Register port above replace it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - releases 1.0 to 1.2
+     - release 1.3
+   * - A transfer accepted in the first cycle after a fabric reset ends reads STATUS as 0x3 (update_pending and core_in_reset set, core_loaded clear) and DROPPED as 0, whatever the core domain holds. The correct values follow from the next cycle on.
+     - The first transfer reads the core domain's values.
+   * - A run that ends in the first two fabric cycles after a fabric reset ends leaves acc_done at 0. A run sets acc_done only when ``ahb_hreadyout`` rises 16 to 18 core cycles or more before its ACC_DONE head, depending on the phase of the two clocks.
+     - A run whose ACC_DONE head leaves in or after the cycle of the rise sets acc_done.
+   * - A read of DROPPED while a core reset clears the count can return a value that the count never held, above or below the old count (4,608 for a count of 4,660).
+     - DROPPED reads the old count or 0 during a core reset.
 
 Release 1.1 rules replaced in 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

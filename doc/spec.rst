@@ -481,6 +481,32 @@ The two spare flops were already in the fabric chain and hold IRQ_STATUS bit 1 a
 
 The recipe reuses nets of the base for the set term, the fabric reset, the word-write decode and the address decodes of IRQ_STATUS and IRQ_ENABLE, so the new logic needs no copy of them. The set term is the next state of the register that holds the ERROR's first cycle, which already includes the reset. The D pin of the ``irq`` register and the input of the ``ahb_hrdata[1]`` output buffer are moved onto new nets. No cell is added, removed, resized or moved, fill included. The configuration holds the base layers, the ports, pins, pin order and outline, and M8 and M9. Equivalence proves the changed tile equal to the 1.2 RTL.
 
+Release 1.3
+-----------
+
+Release 1.3 mends the register block's status crossings (Faille-HMA interface, Register port). STATUS, DROPPED and the acc_done flag follow the core domain across a fabric reset, and DROPPED never reads a value torn by the step in which a core reset clears its count. The mesh links, the scheduler, the accelerator and the slice behave as in release 1.2. The RTL and bench changes are patches in ``eco/v1.3``, which the build applies on top of those of 1.2 to a copy under ``build/eco5/src``.
+
+Status crossings
+~~~~~~~~~~~~~~~~
+
+A fabric reset alone leaves the core domain running, so the fabric side's picture of it has no reason to reset.
+
+- The synchronizers of the in-reset level, of core_loaded, acc_busy and the push acknowledge, and of the Gray-coded DROPPED count have no reset, and neither has the three-cycle history of the in-reset level that holds off run-done edges after a core reset. The first read after a fabric reset therefore sees the core as it is, and a run-done edge counts from the first cycle after the reset.
+- While both resets are held (at least 4 cycles of each clock, with both clocks running) these registers load the core domain's reset values, so no control output of the register port is unknown after reset.
+- The acknowledge's synchronizer keeps its value through a fabric reset too, so a push never starts while the acknowledge of a push from before the reset is still high.
+
+A Gray count crosses safely only one step at a time, and a core reset clears the count in one step of many bits, one core cycle after the in-reset level changes.
+
+- The count takes a third synchronizer stage, one more than the in-reset level, and reads 0 while the in-reset level is seen and for three fabric cycles after it falls.
+- Each crossing wire is bounded to 700 ps, so the first stage of the in-reset level sees the reset at the latest one fabric cycle after the first stage of the count sees the clearing step, even when clock skew in the core domain puts the step ahead of the level or the level resolves late. The third stage absorbs that cycle, so a torn value reaches the read-back only while it reads 0.
+
+The patch
+~~~~~~~~~
+
+The 1.3 tile (``signoff/hma_tile-eco5.toml``, run eco5-1) is a patch of the register block's logic on the release 1.2 tile, made as the 1.1 patch was. The 1.3 RTL is synthesized with the updated kit, and ``scripts/eco_patch.py`` cuts from that netlist the cells of the new count stage, of the DROPPED read-back (``ahb_hrdata`` bits 0 to 15) and of the new data inputs of the 43 registers that lose their reset. Those registers stay where they are, their data inputs move onto the new logic, and the old reset gating and read-back cells are removed once they drive nothing. The 16 new flops take the fabric clock from the nearest leaf of its free-running tree and join the fabric chain behind the nearest chain flop, never in front of a spare. Free sites beside the register block are short, so 155 of the new cells stand up to 79 um north of it, among its spare groups (run eco5-1).
+
+The change is not made in metal alone. The count's third stage takes 16 flops, and with its masking and the 43 rewired inputs it would use most of the register block's 26 free spare flops and many of its gates for one fix. The patch adds cells instead and changes the base layers in the register block's region only. It takes no spare. The old read-back of bit 1 that release 1.2 built from three spares (two AO21 and an inverter) drives nothing once the new read-back is in, and is removed with the rest of the old logic, so 12 of the 15 spares that 1.2 took remain in use. The configuration holds the ports, pins, pin order and outline of the 1.2 tile and its M8 and M9 grid. Equivalence proves the changed tile equal to the 1.3 RTL.
+
 Verification
 ------------
 

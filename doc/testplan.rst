@@ -217,6 +217,31 @@ Release 1.2 adds the refused flag, bit 1 of IRQ_STATUS, with its enable in bit 1
 
 Three mutants (the late set, ``irq`` combinational, the set term without ``ahb_hready``) are caught only by the bus checker's cycle-by-cycle ``irq`` check, and the model's reads miss them. While IRQ_ENABLE bit 0 is 1, the checker holds ``irq`` only to at least its refused part, because acc_done crosses from the core domain at a time that the bench cannot know. The refusal rule stands in three places (the model, the 1.2 checker and the 1.1 checker). The sign-off's random mutants put none into the new logic, so its coverage rests on ``make eco4-mutants``.
 
+Release 1.3
+-----------
+
+Release 1.3 mends the register block's status crossings (Faille-HMA interface, Register port). Its vector and bench changes are patches in ``eco/v1.3`` that the build applies after those of 1.2 to a copy under ``build/eco5/src``. The 1.3 bench adds two parts at the end of ``reset_fabric`` and a unit test. The sign-off's bench takes at most 12 runs, which the earlier releases fill, so the parts join the run whose subject they share. Each fails on the 1.2 RTL or on mutants of the mend that restore a piece of it, and passes on 1.3.
+
+- The status part drops 37 BODY flits with no packet open, so that DROPPED reads 37 with the core copy loaded, and then applies 16 fabric resets of 4 to 7 fabric cycles. During each reset the bus master presents a read of STATUS or DROPPED, whose address phase waits for ``ahb_hreadyout`` and is accepted at its rise, and reads both back to back six times. A last case holds a core reset across the fabric reset. Release 1.2 reads STATUS 0x3 or DROPPED 0 in the first cycle.
+- The done part, which runs first, measures an ACC's latency on the idle tile with a probed ACC, and then places a 4-cycle fabric reset (script command ``CMD_FABRIC_RESET_TIMED``) so that ``ahb_hreadyout`` rises 2 to 18 core cycles before the ACC_DONE head, each lead at 7 phases of the core clock against the fabric clock (119 resets). Every run must set acc_done and raise ``irq`` with IRQ_ENABLE[0] set. The bench prints the lead it reached and fails the step when it is more than 2.5 core cycles off. Release 1.2 misses acc_done at 4 or 5 of the 7 phases of each lead from 13 to 15 core cycles, and sets it only from a lead of about 16. On the 1.2 RTL the run stops on these misses, before the status part, which the mutants below then show failing.
+- ``make eco5-regs-unit`` drives ``hma_regs`` from ``hma_reset_sync`` and ``hma_regs_core`` and reads DROPPED in every fabric cycle through 1,500 core resets, with bit i of the Gray count arriving 40·i ps late. The clearing step sweeps one fabric period in steps of 20 ps, for a count of 4,660 with a 4-cycle core reset, 192 with a 12-cycle reset and the in-reset wire at 350 ps, and in steps of 2 ps for 85 with the in-reset wire at 700 ps. A read must be a value that the count held within about 11 ns, or 0 around a core reset, and must equal the count once it has rested. Release 1.2 fails 146 checks (4,660, 4,608, 0 at the phase of 250 ps).
+
+``make eco5-bench`` runs the patched model's unit tests (32) and the sign-off's function checks on the 1.3 configuration (``hma_tile-eco5``). ``make eco5-mutants`` applies 10 edits of the mend, each to its own copy of ``hma_regs.sv``, and passes only when a run listed for it fails and the unedited copy passes. CI runs the bench, the unit test and the mutants, without the sign-off mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants of ``make eco5-mutants``
+     - run that catches them
+   * - the fabric reset given back to the in-reset synchronizer (resetting to 1, as in 1.2, or to 0), to the levels' or to the count's synchronizer
+     - ``reset_fabric``, status part
+   * - a fabric reset on the run-done toggle's synchronizer, the quiet window set by the fabric reset again
+     - ``reset_fabric``
+   * - the count's third stage skipped, the masking of DROPPED removed, or reduced to the in-reset level or to the quiet window alone
+     - ``eco5-regs-unit``
+
+Two of these mutants (the third stage skipped, and the masking reduced to the quiet window) give a correct DROPPED unless the in-reset level reaches the block after the first cleared bit of the count. Under the 700 ps bound on the crossing wires that can happen only through clock skew or a late resolution of the level's first stage. The unit test models the second: with the in-reset wire at 700 ps, a transition that arrives within 30 ps of a fabric edge is taken one cycle late. Only 8 of its 1,250 phases of that case catch the two mutants, and a run without per-bit delays catches neither.
+
 Not covered here
 ----------------
 

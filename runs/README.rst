@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2, tile-eco-1 (whose power figure was added by a later run on the same layout, see its record) eco2-1, and eco3-1 and eco4-1 (the 1.2 configurations), which later sign-off runs are held to.
+One row per run that decided something. Timing is setup at SS (5% derates, the specification's uncertainties) and hold at FF unless a row says otherwise; area is the standard-cell area of the level. Each run's record is in the file of the same name. ``signoff.csv`` is written by the sign-off command's ``--record`` and holds the figures of runs slice-final-3, tile-final-4, slice-eco-2, tile-eco-1 (whose power figure was added by a later run on the same layout, see its record) eco2-1, eco3-1 and eco4-1 (the 1.2 configurations), and eco5-1 (the 1.3 tile), which later sign-off runs are held to.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +369,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (47 of 234 windows at the slice, 344 of 1,720 at each tile)
      - 9,361 (1.2 tile)
      - 60,957 placed (1.2 tile)
+   * - eco5-1
+     - 78c1d18
+     - tile, release 1.3
+     - the register block's status crossings as a patch of its logic on the 1.2 tile of run release-4 (176 cells added, 43 registers rewired, 95 cells removed), sign-off with the 1.3 bench: 29 passed, only ir open on its 'tool:' row; every project check passes, equivalence with the 1.3 RTL proved; a first run failed parasitics on 46 nets of the new flops, whose names had bare brackets
+     - +2.6 (sign-off), +2.2 (flat)
+     - 0
+     - +1.5 (sign-off, FF)
+     - 0
+     - 0 (344 of 1,720 windows)
+     - 9,369
+     - 61,044 placed; 182 added, 95 removed, 1,069 nets rerouted

@@ -132,3 +132,20 @@ hma_tile-eco4,setup_slack_ns,0.00583
 hma_tile-eco4,synth_cells,41501
 hma_tile-eco4,timed_endpoints,54366
 hma_tile-eco4,wire_length_um,1.29259e+06
+hma_tile-eco5,bench_acc_macs_per_column_cycle,8
+hma_tile-eco5,bench_spm_read_latency_cycles,11
+hma_tile-eco5,bench_spm_rx_flits_per_cycle,1
+hma_tile-eco5,bench_spm_tx_flits_per_cycle,1
+hma_tile-eco5,cell_area_um2,9369.05
+hma_tile-eco5,core_area_um2,165384
+hma_tile-eco5,die_area_um2,166174
+hma_tile-eco5,excepted_endpoints,288
+hma_tile-eco5,exceptions,12
+hma_tile-eco5,hold_slack_ns,0.0015
+hma_tile-eco5,max_delays_ns,0.7
+hma_tile-eco5,period_ns,0.714
+hma_tile-eco5,power_mw,401.158
+hma_tile-eco5,setup_slack_ns,0.002588
+hma_tile-eco5,synth_cells,41364
+hma_tile-eco5,timed_endpoints,54430
+hma_tile-eco5,wire_length_um,1.297e+06

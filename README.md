@@ -6,6 +6,40 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ![The routed slice: eight SRAMs in back-to-back pairs along the south edge, with the MAC columns, operand feed and bank control above them (run slice-final-1)](doc/images/slice_layout.png)
 
+## Status: release 1.3, built and signed off in a development run, release run pending
+
+Release 1.3 mends the register block's status crossings (Faille-HMA specification, Release 1.3). STATUS, DROPPED and the acc_done flag follow the core domain across a fabric reset, and DROPPED never reads a value torn by a core reset's clearing step (Faille-HMA interface, Register port). The tile is a patch of the register block's logic on the 1.2 tile, and the slice is the 1.2 base's. The RTL, vector and bench changes are patches in `eco/v1.3`, applied after those of 1.1 and 1.2. No release commit of 1.3 exists yet: its `make signoff` from a clean checkout has not been run. The figures come from development run eco5-1, on the 1.2 layouts of run release-4 and the flow of commit 78c1d18.
+
+| configuration | design | verdict | run |
+|---|---|---|---|
+| `hma_tile-eco5` | release 1.3 tile, on the spared slice | SIGNOFF OPEN, 29 checks pass, only `ir` open on its 'tool:' row `hma_tile-eco5:ir` (4.73% at the slice centres); the stand-in passes | eco5-1 |
+
+| figure | release 1.3 tile | run |
+|---|---|---|
+| patch | 176 cells from the synthesized 1.3 netlist (16 flops of the count's third stage), 43 registers rewired (the synchronizers of the in-reset level, the levels and the count, and the quiet window), 95 cells of the old reset gating and read-back removed, three of them spares that 1.2 had taken; no spare taken | eco5-1 |
+| cells added, removed, resized, moved | 182, 95, 0, 0, all in the register block's logic | eco5-1 |
+| nets rerouted | 1,069 of 62,689 (391 whose wires the round destroyed, the rest rewired by the router) | eco5-1 |
+| [frozen] against the 1.2 tile | ports, pins, pin order, outline, M8, M9: unchanged; the project's check: outline, slices, supply wiring, the 60 designed clock cells, clock entry unchanged | eco5-1 |
+| setup at SS, hold at FF (sign-off) | +2.6 ps (+5.8 on the 1.2 tile), +1.5 ps | eco5-1 |
+| flat across both levels | setup +2.20 ps, hold +1.54 ps; mesh ports +44.4 ps setup, +9.8 ps hold; core clock insertion 636.0 ps, skew 78.4 ps; fabric clock insertion 95.4 ps, skew 20.5 ps | eco5-1 |
+| SLVT share | 12.2% | eco5-1 |
+| power | 401.16 mW | eco5-1 |
+| static drop | sign-off 4.73% at the slice centres ('tool:' row); the tile's cells 1.25% and 1.62%; stand-in 1.70% and 1.68% at the slice pins, 2.13% and 2.09% with the slice's own | eco5-1 |
+| equivalence with the 1.3 RTL | proved | eco5-1 |
+| scan flush, four-state reset | 9 tile chains shift (99,175 flops; the fabric chain 256); 5 of 5 outputs known on the netlist and the RTL | eco5-1 |
+| function (1.3 bench) | 12 runs pass with the status and done parts in `reset_fabric`; coverage 100% of lines and branches; `make eco5-regs-unit` passes (146 misses on the 1.2 block); 10 of 10 mutants of the mend caught | eco5-1 |
+
+Targets: `make signoff` is now the release run of 1.3 (the whole chain, the spared slice's and the 1.3 tile's sign-off, `make eco5-checks` and every hand-off set). It has not run in this form; from run release-4 (1 hour 51 minutes for the chain and three sign-offs) and run eco5-1 (tile round 7 minutes, sign-off 27 minutes, checks about 10 minutes) it is expected near one hour and a half. `make eco5-tile`, `make eco5-checks`, `make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`, `make eco5-picture` and `make handoff-eco5` build and check release 1.3 alone.
+
+Open for 1.3: the release run and the release commit; the drop analysis on its 'tool:' row, as on every tile; setup at SS fell to +2.6 ps on a scheduler path whose capture clock arrives 2.8 ps earlier after the router rewired nets near it (not traced further), and the repair rounds repair only below 0 ps; the changes to the 1.1 and 1.2 rounds' scripts take none of the paths that those rounds use, but the two rounds were not drawn again with them; 155 new cells stand up to 79 um from the register block for lack of free sites; the count's third stage and half the masking are caught only by the unit test's model of a late-resolving first stage (8 of 1,250 phases), and no case at the ports shows the acknowledge synchronizer's reset (Faille-HMA design review, C4); the port-arc comparison was not run on the 1.3 set.
+
+### Release notes 1.3
+
+- The first transfer after a fabric reset reads STATUS and DROPPED as the core domain holds them, and a run whose ACC_DONE head leaves in or after the cycle in which `ahb_hreadyout` rises sets acc_done (Faille-HMA interface, Register port).
+- During a core reset DROPPED reads the old count until the register block sees the reset, then 0 until 4 to 6 fabric cycles after the reset ends, then the new count. It never reads a value that the count did not hold.
+- The hand-off set `eco5` of `make handoff` holds the 1.3 tile and the spared slice, and is the one that the chip integrates.
+- The interface now states the transmit credit timing, the run timing and an idle tile's ACC timeline, the rule for overlapping regions, the order between the response streams (free, with a turn bound of one), and what scan shift does to the SRAMs.
+
 ## Status: release 1.2
 
 Release 1.2 adds spare cells to both levels (the 1.2 base) and then the refused-access interrupt as a change of metal and vias alone on the base's tile (Faille-HMA specification, Release 1.2). Release 1.2 is commit f62de14, run through `make signoff` from a clean checkout (run release-4, 1 hour 51 minutes): it rebuilt the whole chain from the frozen design to release 1.2, signed off the three 1.2 configurations with the project's checks on the base and the 1.2 tile, and built the hand-off of every release with the port-arc comparison. It exited with status 0. The commits after it add release 1.3, this run's record and these notes.
