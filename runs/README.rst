@@ -380,3 +380,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (344 of 1,720 windows)
      - 9,369
      - 61,044 placed; 182 added, 95 removed, 1,069 nets rerouted
+   * - release-5
+     - 90d8997
+     - all, from a clean checkout
+     - make signoff, the release run of 1.3, in 1 h 7 min: the chain rebuilt from the frozen design, slice PASS (1.2 base), 1.3 tile OPEN on ir alone (its 'tool:' row, the analysis run again), every project check on the 1.3 tile passes, hand-off sets of all five designs and the port-arc comparison built; every DEF identical to runs release-4 and eco5-1
+     - +10.9 slice, +2.6 1.3 tile, +2.2 flat
+     - 0
+     - +10.8 slice, +1.5 tile
+     - 0
+     - 0 (47 of 234 windows at the slice, 344 of 1,720 at the tile)
+     - 9,369 (1.3 tile)
+     - 61,044 placed (1.3 tile)

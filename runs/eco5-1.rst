@@ -94,5 +94,5 @@ Not run here
 ------------
 
 - ``make signoff`` in its 1.3 form, from a clean checkout: the release run of 1.3.
-- The patch round's changes to ``eco/v1.1/patch.tcl`` and ``eco/v1.2/spares.tcl`` (rewired registers, removal by name, escaped names, no stitch into a dont_touch spare) are inputs of the 1.1 and 1.2 rounds too. Those rounds take none of the new paths (1.1 removes no cell and names no register with brackets, and the 1.2 spares are stitched before any is dont_touch), so their layouts should not change, but they were not drawn again with these scripts.
+- The patch round's changes to ``eco/v1.1/patch.tcl`` and ``eco/v1.2/spares.tcl`` (rewired registers, removal by name, escaped names, no stitch into a dont_touch spare) are inputs of the 1.1 and 1.2 rounds too. Those rounds take none of the new paths (1.1 removes no cell and names no register with brackets, and the 1.2 spares are stitched before any is dont_touch), so their layouts should not change, but they were not drawn again with these scripts here. Run release-5 drew them again and found every DEF unchanged.
 - No further DRC seed was drawn.
