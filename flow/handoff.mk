@@ -82,14 +82,19 @@ $(eval $(call handoff_rules,eco,$(ECO_TILE),$(ECO_SLICE),$(UPDATED_KIT),$(UPDATE
 handoff: handoff-frozen handoff-eco
 
 # PORT ARCS AGAINST FLAT TIMING
-# The frozen tile's Liberty at SS and FF beside flat timing of the same mesh
+# A set's tile Liberty at SS and FF beside flat timing of the same mesh
 # ports, both netlists and their parasitics read together.
+# $(call handoff_arcs_rules,TARGET,SET,TILE_DIR,SLICE_DIR,ENVIRONMENT,FOLDER)
+define handoff_arcs_rules
+.PHONY: $(1)
+$(1): handoff-$(2)
+	@mkdir -p $(6)
+	$$(foreach corner,slow fast,$$(call run_logged,$(5) ARCS_TILE=$(3) ARCS_SLICE=$(4) ARCS_CORNER=$$(corner) \
+	  ARCS_OUT=$(6)/$$(corner).tsv $$(call place_and_route,scripts/port_arcs.tcl),$(6)/$$(corner).log) &&) true
+	python3 scripts/port_arcs.py $$(foreach corner,slow fast,--view $$(corner)=$$(HANDOFF_$(2)_TILE)/hma_tile_$$(corner).lib \
+	  --flat $(6)/$$(corner).tsv) > $(6)/compare.tsv
+	column -t $(6)/compare.tsv
+endef
+
 HANDOFF_ARCS := $(HANDOFF)/arcs
-.PHONY: handoff-arcs
-handoff-arcs: handoff-frozen
-	@mkdir -p $(HANDOFF_ARCS)
-	$(foreach corner,slow fast,$(call run_logged,ARCS_CORNER=$(corner) ARCS_OUT=$(HANDOFF_ARCS)/$(corner).tsv \
-	  $(call place_and_route,scripts/port_arcs.tcl),$(HANDOFF_ARCS)/$(corner).log) &&) true
-	python3 scripts/port_arcs.py $(foreach corner,slow fast,--view $(corner)=$(HANDOFF_frozen_TILE)/hma_tile_$(corner).lib \
-	  --flat $(HANDOFF_ARCS)/$(corner).tsv) > $(HANDOFF_ARCS)/compare.tsv
-	column -t $(HANDOFF_ARCS)/compare.tsv
+$(eval $(call handoff_arcs_rules,handoff-arcs,frozen,build/hma_tile,build/hma_slice,,$(HANDOFF_ARCS)))

@@ -88,7 +88,16 @@ Function
 Hand-off
 --------
 
-``make handoff-eco5`` built the 1.3 set from these layouts: 18 files under ``build/handoff/eco5``, each listed in its ``MANIFEST``, every Liberty corner in a session of its own. The port-arc comparison was not run on it.
+``make handoff-eco5`` built the 1.3 set from these layouts: 18 files under ``build/handoff/eco5``, each listed in its ``MANIFEST``, every Liberty corner in a session of its own. After run release-5, ``make handoff-arcs-eco5`` (the comparison of ``make handoff-arcs``, made a rule for any set) compared its Liberty with flat timing of the 1.3 tile and the spared slice: after the clock reference and the shared clock path are taken off, the input arcs agree within 4.0 ps at SS and 2.0 ps at FF, and the clock-to-output arcs differ by 28.8 to 48.4 ps at SS and 17.8 to 30.4 ps at FF, as on the frozen set (Faille-HMA integration notes, Liberty against flat timing).
+
+.. code-block:: text
+
+   corner  port             arc                  view_ps  flat_ps  flat_minus_view  reference_latency  pessimism  residual
+   slow    mesh_rx_flit[0]  setup                -295.4   321.7    617.1            618.4              0.0        -1.3
+   slow    mesh_rx_valid    hold                 420.7    -107.0   -527.7           531.8              0.0        4.0
+   slow    mesh_rx_credit   clock_to_output_max  854.9    345.6    -509.3           531.8              26.0       48.4
+   fast    mesh_rx_valid    hold                 290.2    -44.0    -334.2           336.2              0.0        2.0
+   fast    mesh_rx_credit   clock_to_output_max  554.7    233.2    -321.6           336.2              15.8       30.4
 
 Not run here
 ------------

@@ -15,12 +15,14 @@ set block_libs {}
 source flow/lib/kit.tcl
 set_thread_count [setting THREADS 4]
 read_corner_libraries [list $corner]
-read_verilog build/hma_tile/final.v
-read_verilog build/hma_slice/final.v
+set tile [setting ARCS_TILE build/hma_tile]
+set slice_dir [setting ARCS_SLICE build/hma_slice]
+read_verilog $tile/final.v
+read_verilog $slice_dir/final.v
 link_design hma_tile
-read_spef build/hma_tile/final.spef
+read_spef $tile/final.spef
 foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5} {
-  read_spef -path $slice build/hma_slice/final.spef
+  read_spef -path $slice $slice_dir/final.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/hma_tile.func.sdc

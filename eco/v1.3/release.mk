@@ -134,4 +134,8 @@ eco5-checks:
 $(eval $(call handoff_rules,eco5,$(ECO5_TILE),$(ECO3_SLICE),$(UPDATED_KIT),$(UPDATED)))
 handoff: handoff-eco5
 
+# The 1.3 tile's Liberty beside flat timing of the 1.3 tile and the spared
+# slice, with the updated kit.
+$(eval $(call handoff_arcs_rules,handoff-arcs-eco5,eco5,$(ECO5_TILE),$(ECO3_SLICE),$(UPDATED),$(HANDOFF)/arcs-eco5))
+
 include eco/v1.3/bench.mk

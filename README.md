@@ -8,7 +8,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ## Status: release 1.3
 
-Release 1.3 mends the register block's status crossings (Faille-HMA specification, Release 1.3). STATUS, DROPPED and the acc_done flag follow the core domain across a fabric reset, and DROPPED never reads a value torn by a core reset's clearing step (Faille-HMA interface, Register port). The tile is a patch of the register block's logic on the 1.2 tile, and the slice is the 1.2 base's. The RTL, vector and bench changes are patches in `eco/v1.3`, applied after those of 1.1 and 1.2. Release 1.3 is commit 90d8997, run through `make signoff` from a clean checkout (run release-5, 1 hour 7 minutes): it rebuilt the whole chain from the frozen design to release 1.3, signed off the spared slice and the 1.3 tile, ran the project's checks on the 1.3 tile and built the hand-off of every release. It exited with status 0, and every DEF of the chain equals those of runs release-4 and eco5-1. The commits after it add this run's record and these notes. The figures below were measured by run release-5 with the values of development run eco5-1.
+Release 1.3 mends the register block's status crossings (Faille-HMA specification, Release 1.3). STATUS, DROPPED and the acc_done flag follow the core domain across a fabric reset, and DROPPED never reads a value torn by a core reset's clearing step (Faille-HMA interface, Register port). The tile is a patch of the register block's logic on the 1.2 tile, and the slice is the 1.2 base's. The RTL, vector and bench changes are patches in `eco/v1.3`, applied after those of 1.1 and 1.2. Release 1.3 is commit 90d8997, run through `make signoff` from a clean checkout (run release-5, 1 hour 7 minutes): it rebuilt the whole chain from the frozen design to release 1.3, signed off the spared slice and the 1.3 tile, ran the project's checks on the 1.3 tile and built the hand-off of every release. It exited with status 0, and every DEF of the chain equals those of runs release-4 and eco5-1. The commits after it add this run's record, these notes and the port-arc comparison of the 1.3 set. The figures below were measured by run release-5 with the values of development run eco5-1.
 
 | configuration | design | verdict | run |
 |---|---|---|---|
@@ -30,9 +30,9 @@ Release 1.3 mends the register block's status crossings (Faille-HMA specificatio
 | scan flush, four-state reset | 9 tile chains shift (99,175 flops; the fabric chain 256); 5 of 5 outputs known on the netlist and the RTL | eco5-1 |
 | function (1.3 bench) | 12 runs pass with the status and done parts in `reset_fabric`; coverage 100% of lines and branches; `make eco5-regs-unit` passes (146 misses on the 1.2 block); 10 of 10 mutants of the mend caught | eco5-1 |
 
-Targets: `make signoff` is the release run of 1.3 (the whole chain, the spared slice's and the 1.3 tile's sign-off, `make eco5-checks` and every hand-off set), 1 hour 7 minutes in run release-5. `make signoff-1.2` signs off the 1.2 configurations once the chain is built. `make eco5-tile`, `make eco5-checks`, `make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`, `make eco5-picture` and `make handoff-eco5` build and check release 1.3 alone.
+Targets: `make signoff` is the release run of 1.3 (the whole chain, the spared slice's and the 1.3 tile's sign-off, `make eco5-checks` and every hand-off set), 1 hour 7 minutes in run release-5. `make signoff-1.2` signs off the 1.2 configurations once the chain is built. `make eco5-tile`, `make eco5-checks`, `make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`, `make eco5-picture`, `make handoff-eco5` and `make handoff-arcs-eco5` build and check release 1.3 alone.
 
-Open for 1.3: the drop analysis on its 'tool:' row, as on every tile; setup at SS fell to +2.6 ps on a scheduler path whose capture clock arrives 2.8 ps earlier after the router rewired nets near it (not traced further), and the repair rounds repair only below 0 ps; 155 new cells stand up to 79 um from the register block for lack of free sites; the count's third stage and half the masking are caught only by the unit test's model of a late-resolving first stage (8 of 1,250 phases), and no case at the ports shows the acknowledge synchronizer's reset (Faille-HMA design review, C4); the port-arc comparison was not run on the 1.3 set.
+Open for 1.3: the drop analysis on its 'tool:' row, as on every tile; setup at SS fell to +2.6 ps on a scheduler path whose capture clock arrives 2.8 ps earlier after the router rewired nets near it (not traced further), and the repair rounds repair only below 0 ps; 155 new cells stand up to 79 um from the register block for lack of free sites; the count's third stage and half the masking are caught only by the unit test's model of a late-resolving first stage (8 of 1,250 phases), and no case at the ports shows the acknowledge synchronizer's reset (Faille-HMA design review, C4); the port-arc comparison of the 1.3 set (`make handoff-arcs-eco5`) ran after run release-5, outside `make signoff`, and agrees as the frozen set's does.
 
 ### Release notes 1.3
 
