@@ -338,7 +338,7 @@ MODE, SHAPE, BASE_A and BASE_O read back the values last written, committed or n
 In release 1.3 they follow the core domain across a fabric reset too, since a fabric reset alone leaves the core domain running.
 
 - A transfer accepted in the first cycle after the fabric reset ends reads STATUS.core_in_reset, core_loaded and acc_busy and DROPPED as the core domain holds them. STATUS.update_pending shows the push of the reset set (see Commit).
-- A run whose ACC_DONE head is valid on ``mesh_tx_*`` in or after the cycle in which ``ahb_hreadyout`` rises at the end of a fabric reset sets acc_done. A run whose ACC_DONE head leaves 3 or more core cycles before that rise can leave acc_done at 0, because the fabric reset clears IRQ_STATUS.
+- A run whose ACC_DONE head is valid on ``mesh_tx_*`` in or after the cycle in which ``ahb_hreadyout`` rises at the end of a fabric reset sets acc_done. A run whose ACC_DONE head is valid only in cycles before that cycle can leave acc_done at 0, depending on the phase of the two clocks. The run's done toggle changes in the core domain before its ACC_DONE head is sent and passes three fabric flops before it sets the flag, so its event can fall in the last fabric cycle of the reset, and the fabric reset clears IRQ_STATUS.
 - During a core reset DROPPED reads the count from before the reset until the register block sees the reset, 1 to 3 fabric cycles after the core reset begins at its synchronizer output. It then reads 0 until 4 to 6 fabric cycles after the core reset ends there, and after that the count of the flits dropped since the reset. It never reads a value that the count did not hold.
 
 The behaviour of releases 1.0 to 1.2 that release 1.3 changes is listed under Release 1.2 behaviour changed in 1.3.
@@ -531,7 +531,7 @@ Releases 1.0 to 1.2 behave as below, which no document of theirs states. In rele
    * - A transfer accepted in the first cycle after a fabric reset ends reads STATUS as 0x3 (update_pending and core_in_reset set, core_loaded clear) and DROPPED as 0, whatever the core domain holds. The correct values follow from the next cycle on.
      - The first transfer reads the core domain's values.
    * - A run that ends in the first two fabric cycles after a fabric reset ends leaves acc_done at 0. A run sets acc_done only when ``ahb_hreadyout`` rises 16 to 18 core cycles or more before its ACC_DONE head, depending on the phase of the two clocks.
-     - A run whose ACC_DONE head leaves in or after the cycle of the rise sets acc_done.
+     - A run whose ACC_DONE head is valid in or after the cycle of the rise sets acc_done. One whose head is valid only before that cycle can leave acc_done at 0.
    * - A read of DROPPED while a core reset clears the count can return a value that the count never held, above or below the old count (4,608 for a count of 4,660).
      - DROPPED reads the old count or 0 during a core reset.
 
