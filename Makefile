@@ -150,7 +150,7 @@ include eco/v1.3/release.mk
 # chain from the sources (the frozen design, the kit update, 1.1, the 1.2
 # base, 1.2 and 1.3), signs off the spared slice and the 1.3 tile with the
 # project's checks on the tile, and builds the hand-off of every release
-# with the port arcs of the frozen and the 1.3 sets.
+# with the port arcs of the frozen, the 1.2 and the 1.3 sets.
 # The spared slice signs off while the tiles are drawn. The tile's sign-off
 # runs and the sets of checks on the tile take one at a time (SIGNOFF_LOCK):
 # two of them side by side outgrew the machine's 47 GB, and the kernel
@@ -177,7 +177,7 @@ signoff: gds hma_slice-views kit-update
 	if $(MAKE) kit-eco eco2-tile eco3-slice > build/logs/chain.log 2>&1; then \
 	  $(MAKE) signoff-1.3 > build/logs/signoff-1.3.log 2>&1 || failed="$$failed 1.3"; \
 	else failed="$$failed chain"; tail -20 build/logs/chain.log; fi; \
-	$(MAKE) handoff handoff-arcs handoff-arcs-eco5 > build/logs/handoff.log 2>&1 || failed="$$failed handoff"; \
+	$(MAKE) handoff handoff-arcs handoff-arcs-eco4 handoff-arcs-eco5 > build/logs/handoff.log 2>&1 || failed="$$failed handoff"; \
 	grep -h -e '^SIGNOFF ' -e 'missed:' build/logs/signoff-1.3.log; \
 	if [ -n "$$failed" ]; then echo "signoff: missed:$$failed"; exit 1; fi
 

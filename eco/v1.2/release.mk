@@ -206,5 +206,9 @@ eco4-checks:
 $(eval $(call handoff_rules,eco4,$(ECO4_TILE),$(ECO3_SLICE),$(UPDATED_KIT),$(UPDATED)))
 handoff: handoff-eco4
 
+# The 1.2 tile's Liberty beside flat timing of the 1.2 tile and the spared
+# slice, with the updated kit.
+$(eval $(call handoff_arcs_rules,handoff-arcs-eco4,eco4,$(ECO4_TILE),$(ECO3_SLICE),$(UPDATED),$(HANDOFF)/arcs-eco4))
+
 include eco/v1.2/bench.mk
 include eco/v1.2/checks.mk
