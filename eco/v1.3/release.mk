@@ -91,6 +91,23 @@ $(ECO5_TILE)/patch.png: $(ECO5_TILE)/final.def eco/v1.3/picture.tcl
 .PHONY: eco5-picture
 eco5-picture: $(ECO5_TILE)/patch.png
 
+# SETUP PATH OF 1.3
+# The tile's worst setup path at SS, rq_head[1] to rd_state[1], on the 1.2
+# and the 1.3 layouts with the router's extraction, and the nets of its
+# data path whose capacitance changed, with the neighbours that changed it.
+ECO5_TRACE := $(ECO5)/trace
+ECO5_TRACE_PINS := TRACE_FROM='u_mesh_rx.rq_head\[1\]$$_DFFE_PP_/CLK' TRACE_TO='u_scheduler.rd_state\[1\]$$_DFFE_PP_/D'
+.PHONY: eco5-trace
+eco5-trace: $(ECO4_TILE)/final.spef $(ECO5_TILE)/final.spef $(ECO3_SLICE_VIEWS)/hma_slice_slow.lib scripts/path_trace.tcl scripts/coupling_diff.py
+	@mkdir -p $(ECO5_TRACE)
+	$(foreach set,eco4 eco5,$(call run_logged,$(UPDATED) TRACE_TILE=$(ECO$(subst eco,,$(set))_TILE) \
+	  TRACE_SLICE=$(ECO3_SLICE_VIEWS)/hma_slice_slow.lib $(ECO5_TRACE_PINS) TRACE_OUT=$(ECO5_TRACE)/$(set).rpt \
+	  $(call place_and_route,scripts/path_trace.tcl),$(ECO5_TRACE)/$(set).log) &&) true
+	grep -h -e '^Startpoint' -e 'slack' $(ECO5_TRACE)/eco4.rpt $(ECO5_TRACE)/eco5.rpt
+	python3 scripts/coupling_diff.py --nets $(ECO5_TRACE)/eco5.rpt.nets.tsv \
+	  --before $(ECO4_TILE)/final.spef --after $(ECO5_TILE)/final.spef > $(ECO5_TRACE)/coupling.tsv
+	column -t -s '	' $(ECO5_TRACE)/coupling.tsv
+
 # SIGN-OFF AND THE PROJECT'S CHECKS
 # The checks of release 1.2 on the 1.3 tile, with the spared slice and the
 # updated kit. The taken spares still carry the refused flag, so the proof
