@@ -75,7 +75,7 @@ Project checks
    PASS VSS slice pins + slice: 2.087% (14.61 mV) with the slice's own 2.83 mV at u_output_packer.g_sram[1].g_slot[2].data[30]$_DFF_P_ (49.869, 62.100), limit 3.0%
    PASS banned_cells_hma_tile: no banned cell among 698650 components
    PASS spare_clock_hma_tile: 110 spare flops clocked from clk_core, clk_fabric through buffers and inverters alone
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (the 1.3 netlist against the 1.3 RTL)
+   equivalence: proved, exit 0 (the 1.3 netlist against the 1.3 RTL; the checker's own verdict line is quoted in Tools, Equivalence)
    eco_patch: changed register u_regs.u_sync_in_reset.stage2$_DFF_P_ is not in the layout   (make eco5-patch-fault, as it must)
 
 ``make eco5-frozen`` passes: outline, the six slices, the supply wiring, the 60 designed clock cells and the clock entry are unchanged against the 1.2 tile. The fabric clock's worst insertion moved onto a new count flop (95.4 ps against 92.0 ps on the 1.2 tile) and its skew rose from 19.4 to 20.5 ps.

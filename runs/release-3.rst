@@ -132,7 +132,7 @@ Project checks, release 1.1 (``make eco2-checks``)
    PASS  supply       special wiring of the supply nets, 124536 lines, the same
    PASS  clock cells  60 cells, 0 changed or gone [], 0 added
    PASS  clock entry  clk_core's net reaches PIN clk_core, clock_trunk_west_0 A, wired the same
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (the 1.1 netlist against the patched RTL)
+   equivalence: proved, exit 0 (the 1.1 netlist against the patched RTL; the checker's own verdict line is quoted in Tools, Equivalence)
    nets rerouted: 46 of 62424
 
 Every flat-timing corner and mode passed (24 setup, hold and port lines and 6 annotation lines, of which the binding ones are above). The changes by unit (``build/eco2/changes.txt``) are those of run eco2-1: 19 cells added in ``u_regs``, none removed, resized or moved.

@@ -105,7 +105,7 @@ Project checks
    PASS VDD slice pins: 1.697% (11.88 mV) at part_u_slice_0_11_0 (u_slice_0), limit 2.0%
    PASS VDD slice pins + slice: 2.129% (14.90 mV) with the slice's own 3.03 mV at clkbuf_0__14989_ (119.124, 53.190), limit 3.0%
    PASS spare_clock_hma_tile: 110 spare flops clocked from clk_core, clk_fabric through buffers and inverters alone
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (the 1.2 netlist against the 1.2 RTL)
+   equivalence: proved, exit 0 (the 1.2 netlist against the 1.2 RTL; the checker's own verdict line is quoted in Tools, Equivalence)
    eco4-equiv-fault: the swapped names end with exit 2, as they must
 
 The base's checks add the slice: 8 chains (14,448 flops) shift, SLVT 4.3%, no banned cell, and ``make spare-report``, ``make spare-clock-fault`` and ``make spare-report-fault`` pass as in run eco3-1. The slice's SRAMs are those of the kit update, so the listed SRAM power miss is not measured again here.

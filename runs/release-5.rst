@@ -94,7 +94,7 @@ Project checks
    PASS spare_clock_hma_tile: 110 spare flops clocked from clk_core, clk_fabric through buffers and inverters alone
    nets rerouted: 1069 of 62689
    eco_patch: changed register u_regs.u_sync_in_reset.stage2$_DFF_P_ is not in the layout   (make eco5-patch-fault, as it must)
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (the 1.3 netlist against the 1.3 RTL)
+   equivalence: proved, exit 0 (the 1.3 netlist against the 1.3 RTL; the checker's own verdict line is quoted in Tools, Equivalence)
 
 Hand-off
 --------
