@@ -37,8 +37,20 @@ SESSION_SOURCES = (
 # without parasitics are judged by the annotation item. Any other warning
 # fails, because a missing cell, a SPEF net that finds no instance or an SDC
 # line that can't run changes the timing silently.
-ALLOWED_WARNINGS = (
-    re.compile(r"\[WARNING LPN-0068\] No LEF has been read"),
+# The place and route tool's own warnings that may come are listed with the
+# tools, one regular expression a line.
+TOOL_WARNINGS = Path(__file__).resolve().parent.parent / "tools" / "timing_warnings.txt"
+
+
+def tool_warnings():
+    lines = TOOL_WARNINGS.read_text().splitlines()
+    rules = [re.compile(line) for line in lines if line.strip() and not line.startswith("#")]
+    if not rules:
+        raise SystemExit(f"flat_timing: {TOOL_WARNINGS} lists no warning")
+    return tuple(rules)
+
+
+ALLOWED_WARNINGS = tool_warnings() + (
     re.compile(r"\[WARNING STA-0198\] .*: (FILLER|TAPCELL|DECAP)\S*_ASAP7_75t_(L|SL|R) is neither a module nor a library cell"),
     re.compile(r"\[WARNING STA-3366\] \d+ nets have no parasitics"),
 )
