@@ -252,3 +252,5 @@ Most of each difference is the clock reference. The view counts from the ``clk_c
 The clock-to-output arcs differ by two more terms. Flat timing credits the clock path that the launching register shares with the reference register (25.9 ps at SS, 15.7 ps at FF). The view's clock-to-output arcs are also written without the constraints' derates of 0.95 and 1.05, while its setup and hold arcs carry them. The late arcs therefore read 40 to 48 ps shorter at SS than flat timing from the clock port, and the early ones 28 to 33 ps longer. With the derates taken off in the flat session (``ARCS_DERATE=0``), the clock-to-output arcs agree to within 7 ps. The chip must derate the tile's cell arcs as it derates its own cells, and must not derate the tile's setup and hold checks again.
 
 ``make handoff-arcs-eco5`` makes the same comparison on the 1.3 set, which the chip integrates, with the updated kit (``build/handoff/arcs-eco5/compare.tsv``, run eco5-1). The reference register is clocked 618.4 ps (late) and 531.8 ps (early) after the port at SS, and 386.9 ps and 336.2 ps at FF, and the shared clock path is 26.0 ps at SS and 15.8 ps at FF. After those terms the input arcs agree to within 4.0 ps at SS and 2.0 ps at FF, and the clock-to-output arcs differ by 28.8 to 48.4 ps at SS and 17.8 to 30.4 ps at FF, from the derates as above.
+
+``make handoff-arcs-eco4`` makes it on the 1.2 set (``build/handoff/arcs-eco4/compare.tsv``, run release-6). The reference register is clocked 618.6 ps (late) and 531.9 ps (early) after the port at SS, and 386.5 ps and 336.8 ps at FF, with the same shared clock path. After those terms the input arcs agree to within 4.1 ps at SS and 2.0 ps at FF, and the clock-to-output arcs differ by 28.8 to 48.6 ps at SS and 17.9 to 30.5 ps at FF, from the derates as above. ``make signoff`` runs the comparisons of the frozen, 1.2 and 1.3 sets.

@@ -391,3 +391,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (47 of 234 windows at the slice, 344 of 1,720 at the tile)
      - 9,369 (1.3 tile)
      - 61,044 placed (1.3 tile)
+   * - release-6
+     - 337ef18
+     - all, from a clean checkout
+     - make signoff of release 1.3 with the 1.2 set's port-arc comparison added, in 1 h 5 min: slice PASS (1.2 base), 1.3 tile OPEN on ir alone (its 'tool:' row, the analysis run again), every project check on the 1.3 tile passes, hand-off sets of all five designs and the port arcs of the frozen, 1.2 and 1.3 sets; make eco5-trace on its build after it (4b3bc93): the 1.3 setup loss is 3.2 ps of data path from new neighbours of three nets
+     - +10.9 slice, +2.6 1.3 tile, +2.2 flat
+     - 0
+     - +10.8 slice, +1.5 tile
+     - 0
+     - 0 (47 of 234 windows at the slice, 344 of 1,720 at the tile)
+     - 9,369 (1.3 tile)
+     - 61,044 placed (1.3 tile)

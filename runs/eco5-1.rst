@@ -46,7 +46,7 @@ Sign-off
 
 The only open check is the drop analysis, on its row ``hma_tile-eco5:ir``, as on every tile configuration. ``record`` is not applicable because this run wrote the configuration's rows in ``runs/signoff.csv``. Power is 401.16 mW. The run took 1,601 s; ``drc`` took 1,590 s on 344 of 1,720 windows with no violation.
 
-Setup at SS fell from +5.8 ps on the 1.2 tile to +2.6 ps. The worst path is the same scheduler path (``u_mesh_rx.rq_head[1]`` to ``u_scheduler.rd_state[1]``), whose data arrival is unchanged within 0.5 ps. In the flow's timing its required time fell from 1,257.3 to 1,254.5 ps, so its capture clock arrives 2.8 ps earlier. The patch changed no cell of the core clock tree, and the router rewired 1,069 nets against the 391 that the round destroyed, so the change lies in rewired wires near the path. Which wires was not traced. The repair rounds repair only below 0 ps, so they left it.
+Setup at SS fell from +5.8 ps on the 1.2 tile to +2.6 ps. The worst path is the same scheduler path (``u_mesh_rx.rq_head[1]`` to ``u_scheduler.rd_state[1]``). The repair rounds repair only below 0 ps, so they left it. ``make eco5-trace`` (run release-6) times the path on the 1.2 and the 1.3 layouts with the flow's extraction: +5.43 ps and +2.20 ps. Both clock ends arrive earlier on the 1.3 layout, the launch by 2.82 ps and the capture by 2.64 ps, since the hub net that they share (``clock_hub_west_net_1``) lost 1.8 fF when the router rewired it, and with the pessimism credit 0.18 ps smaller this leaves the slack within 0.01 ps. The data path takes 3.24 ps longer, because three of its nets have new neighbours from the patch: ``_14033_`` gained 0.37 fF beside two nets of the count's third stage (``dropped_late[3]`` and ``[7]``, 0.90 fF of coupling), and ``net9920`` and ``net19929`` gained 0.61 fF and 0.17 fF beside the nets of the slew buffers that the patch round and the first repair round put on the in-reset level's wire from ``u_reset_core`` to the register block (1.31 fF and 0.48 fF of coupling), which runs over 150 um up the west edge beside them.
 
 Project checks
 --------------
