@@ -105,6 +105,22 @@ The two clock ends share the hub net ``clock_hub_west_net_1``, which lost 1.8 fF
 
 ``eco5_net11433`` and ``eco5_net11429`` are the outputs of the count's third-stage flops ``dropped_late[7]`` and ``dropped_late[3]``. ``net32064`` and ``net32067`` are the wire of the in-reset level from ``u_reset_core`` to the register block's synchronizer behind the slew buffers ``load_slew33521`` and ``load_slew33524``, which the patch round and the first repair round of 1.3 added; it runs from y = 5 um to y = 158 um along x = 4.3 to 6.2 um, beside the path's nets on the west edge. The lengths of the path's own nets did not change.
 
+Drop analysis on every tile configuration
+------------------------------------------
+
+After the run, at commit 9517f74 and on its build, the drop analysis ran again alone (``signoff run CONFIG --only ir``, 4 and 6 jobs) on each tile configuration with a 'tool:' row. The 1.0 and 1.1 tiles read the kit-updated slice's sign-off report, which this run had not made, so ``hma_slice-eco`` was signed off first: SIGNOFF PASS, 30 passed.
+
+.. code-block:: text
+
+   configuration    VDD at the slice centres   VSS at the slice centres   verdict
+   hma_tile         4.6939%                    4.6821%                    open on its 'tool:' row
+   hma_tile-eco     4.7256%                    4.7143%                    open on its 'tool:' row
+   hma_tile-eco2    4.7256%                    4.7143%                    open on its 'tool:' row
+   hma_tile-eco3    4.7256%                    4.7143%                    open on its 'tool:' row
+   hma_tile-eco4    4.7256%                    4.7143%                    open on its 'tool:' row
+
+Each reads as its row states, so the rows stay.
+
 Not run here
 ------------
 
