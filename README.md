@@ -111,7 +111,7 @@ All figures are from run release-1 at commit 684e248 unless a row names another 
 
 What stays open, and why:
 
-- **Tile static drop (`ir`), 'tool:' row.** The sign-off analysis charges each hardened slice's whole current at one node at its centre and reads 4.69% (frozen) and 4.73% (ECO'd) there against 2%. The stand-in check (`make tile-drop-standin`) spreads each slice's current over its supply pins as the slice's own sign-off places it and passes: 1.70% at the slice pins, 0.94% to 0.96% at the tile's cells, 2.11% to 2.13% with the slice's own drop, against 2% and 3%. The analysis was tried again in release-1 with sign-off 1.6d and reads the same.
+- **Tile static drop (`ir`), 'tool:' row.** The sign-off analysis charges each hardened slice's whole current at one node at its centre and reads 4.69% (frozen) and 4.73% (ECO'd) there against 2%. The stand-in check (`make tile-drop-standin`) spreads each slice's current over its supply pins as the slice's own sign-off places it and passes: 1.70% at the slice pins, 0.94% to 0.96% at the tile's cells, 2.11% to 2.13% with the slice's own drop, against 2% and 3%. The analysis was tried again with sign-off 1.6d in release-1 and on all six tile configurations after run release-6, and reads the same.
 - **SRAM every-cycle power, missed and listed.** 3.90 mW per SRAM against 3 mW, set by the platform's view (below). It is the one project check that misses, so `make signoff` ends with an error on it alone.
 - **DRC is sampled.** Each run checks 47 of 234 windows at the slice and 344 of 1,720 at the tile. Further seeds on the ECO'd layouts found no violation; together they reach 131 of the slice's 234 windows; the tile's distinct count is not known (the counting script can't place windows over the slices) (run release-1).
 - **SRAMs are black boxes** in the GDS, DRC and LVS (traced to their LEF pins; the kit has no LVS deck, so no device is extracted).
