@@ -56,7 +56,7 @@ Runs
      - A fabric reset in the middle of mesh traffic, which must carry on untouched, then a register write in the first fabric cycle after release, read back. The registers read their reset values, the reset set is pushed (an ACC gets ERROR mode), and a new configuration runs. A fabric reset during an ACC run, which completes on its snapshot. IRQ_STATUS cleared by a fabric reset and not set again by it.
      - L3
    * - ``+test=acc``
-     - ACC behind WRITEs of its operands and ahead of READs of its results, back to back. The interrupt and its RW1C status. An ACC held behind READs (credits withheld) while SHAPE is written twice without COMMIT (it runs the old set), and while a COMMIT settles (it runs the new set). A COMMIT during a run (the run keeps its snapshot). A COMMIT right behind a COMMIT. An ACC sent before its COMMIT settles (either set, whole). ACC with mode off, every kind of illegal shape, and legal shapes at each region limit, at width 64, at 8 input channels and at ``COLUMNS`` output channels. Shapes that use every weight tap of every column, and one (width 64, one input channel, results in the bank of the activations) that keeps the output packer at its highest rate against the feed's reads. Shapes one block wide with heights 2 to 9, whose runs end with the last operand address on each SRAM of the slice in turn and results still to be written there, so a feed read left on after the last tap stops the run. An ACC behind a 21-flit READ_DATA that fills the router's buffer and the transmit queue while credits are withheld, once with a legal shape and once with mode off, so that its ACC_DONE or ERROR waits for transmit room, with a READ behind it that must still leave after it. The shape with 8 input channels once more with every operand bit inverted, so that each bit of every weight of every column is seen at both values. Results are read back from all six slices.
+     - ACC behind WRITEs of its operands and ahead of READs of its results, back to back. The interrupt and its RW1C status. An ACC held behind READs (credits withheld) while SHAPE is written twice without COMMIT (it runs the old set), and while a COMMIT settles (it runs the new set). A COMMIT during a run (the run keeps its snapshot). A COMMIT right behind a COMMIT. An ACC sent before its COMMIT settles (either set, whole). ACC with mode off, every kind of illegal shape, and legal shapes at each region limit, at width 64, at 8 input channels and at ``COLUMNS`` output channels. Shapes that use every weight tap of every column, and one (width 64, one input channel, results in the bank of the activations) that keeps the output packer at its highest rate against the feed's reads. Shapes one block wide with heights 2 to 9, whose runs end with the last operand address on each SRAM of the slice in turn and results still to be written there, so a feed read left on after the last tap stops the run. An ACC behind a 21-flit READ_DATA that fills the router's buffer and the transmit queue while credits are withheld, once with a legal shape and once with mode off, so that its ACC_DONE or ERROR waits for transmit room, with a READ behind it that must still leave after it. The shape with 8 input channels once more with every operand bit inverted, so that each bit of every weight of every column is seen at both values. A COMMIT that reaches the core copy in each core cycle around an ACC's start (see Snapshot below). Results are read back from all six slices.
      - L3, commit rules
    * - ``+test=registers``
      - Reset values of every register, read and write of every RW field (all ones, patterns, walking ones), read-only registers, COMMIT reading 0, unmapped offsets (including aliases of mapped ones), narrow, idle and deselected transfers, a SEQ transfer, overlapped transfers, STATUS.update_pending right after COMMIT, DROPPED, IRQ_STATUS and ``irq`` against IRQ_ENABLE, STATUS.acc_busy during a run, ID. Deselected writes answered by another slave after 1 to 3 wait states, each with the tile's next transfer (a COMMIT with bit 0 clear, a read or a write) waiting on the bus behind it. The other slave's data has every bit set, so a tile that sampled the waiting address phase early would commit (STATUS.update_pending must stay 0) or would write that data into the register it last addressed.
@@ -92,6 +92,11 @@ The bench checks the write buffer at the ports. A parked line that is lost or co
    * - the write engine takes no data flit while a line is parked
      - ``directed``
      - O2 returns fewer than 1.0 receive credits per cycle
+
+Snapshot
+~~~~~~~~
+
+A run uses exactly one committed set, never parts of two, and runs on the snapshot taken at its start (Faille-HMA interface, Commit), whose mode and shape are checked when the ACC starts (Faille-HMA specification, Scheduler rules). A COMMIT may reach the core copy of the registers in any core cycle. The last part of ``acc`` places that COMMIT around the start: two sets, each legal alone and one block wide, whose mix is not legal, since the first set's results at the second set's output base run past the end of the slice. Each of 64 ACCs follows the COMMIT's write by 0 to 31 core cycles, in two passes whose COMMITs start one fabric cycle apart, which moves the core clock's phase at the write by half a core cycle. In a probe run on a copy of the RTL that printed the cycle of each start and of each load of the core copy (not kept in the tree), the loads fell in every core cycle from 21 before to 10 after the start. Every ACC must end with ACC_DONE, whose MAC cycles are at least those of the shorter set, and a READ behind it that spans both output regions of slice 0 must hold the results of one set. An ACC that checked a mix of the two sets would get an ERROR.
 
 Multiply
 ~~~~~~~~

@@ -388,8 +388,8 @@ def fork_acc(run, addr, length):
     run.command(CMD_SEND, 0, acc)
     done_old = old.receive(acc)[0]
     done_new = new.receive(acc)[0]
-    done_old.mac_cycles = min(done_old.mac_cycles, done_new.mac_cycles)
     done_old.mac_cycles_exact = done_old.mac_cycles == done_new.mac_cycles
+    done_old.mac_cycles = min(done_old.mac_cycles, done_new.mac_cycles)
     run.expect_response(done_old)
     dst, src = run.endpoints()
     read = hm.request(hm.OP_READ, run.next_tag(), addr, length, hm.KIND_SINGLE, dst, src)
@@ -1062,8 +1062,67 @@ def acc_run():
     run.acc()
     run.read_results(all_taps)
     run.wait()
+
+    commit_across_acc_start(run)
     run.finish()
     return run
+
+
+# (idle fabric cycles before the COMMIT, core cycles from the COMMIT to the
+# ACC): one idle fabric cycle moves the core clock's phase at the COMMIT's
+# write by half a core cycle, so the two passes together place the push in
+# every core cycle of the sweep, whose rounding the phase decides.
+ACROSS_TRIALS = [(phase, delay) for phase in (0, 1) for delay in range(32)]
+
+
+def commit_across_acc_start(run):
+    """A COMMIT whose push reaches the core copy in each cycle around an ACC's
+    start, so that it falls in every cycle of the shape check once.
+
+    The COMMIT's write is started and the ACC sent 0 to 31 core cycles later,
+    in two passes whose COMMITs start half a core cycle apart in phase.
+    The two sets are legal alone and share the width, but the first set's
+    results placed at the second set's output base run past the end of the
+    slice. An ACC that takes its set whole when it starts, either set, ends
+    with ACC_DONE; one that checks a mix of the two gets an ERROR. The read
+    behind the ACC spans both output regions and must hold the results of
+    one set alone.
+    """
+    run.note("commit across the acc start")
+    early = Shape(1, 8, 1, 2, act_base=8, weight_base=16, out_base=492)
+    late = Shape(1, 2, 1, 2, act_base=8, weight_base=16, out_base=508)
+    mixed = Shape(early.width_blocks, early.height, early.in_channels, early.out_channels,
+                  late.act_base, late.weight_base, late.out_base)
+    if not (early.legal(hm.COLUMNS, hm.SLICE_WORDS) and late.legal(hm.COLUMNS, hm.SLICE_WORDS)
+            and not mixed.legal(hm.COLUMNS, hm.SLICE_WORDS)
+            and early.width_blocks == late.width_blocks):
+        raise ValueError("commit across the acc start: the sets do not tell a mix apart")
+    first = early.out_base * 4
+    span = late.out_base * 4 + late.out_words() - first
+    if span > hm.MAX_WORDS or first + span > hm.SLICE_WORDS:
+        raise ValueError("commit across the acc start: one read must span both output regions")
+    run.configure(early)
+    run.load_operands(early)
+    run.wait()
+    for phase, delay in ACROSS_TRIALS:
+        run.write_random(slice_word(0, first), span)
+        run.wait()
+        shape_value, _, base_o = late.registers()
+        run.ahb_write(hm.SHAPE, shape_value)
+        run.ahb_write(hm.BASE_O, base_o)
+        if phase:
+            run.ahb_idle(phase - 1)   # AHB_IDLE n holds the port for n + 1 fabric cycles
+        run.commit(settle=False, pipelined=True)
+        run.idle(delay)
+        fork_acc(run, slice_word(0, first), span)
+        run.wait()
+        run.settle()
+        for index in range(1, hm.SLICES):
+            run.tile.forget(slice_word(index, first), span)
+        shape_value, _, base_o = early.registers()
+        run.ahb_write(hm.SHAPE, shape_value)
+        run.ahb_write(hm.BASE_O, base_o)
+        run.commit()
 
 
 def registers():
