@@ -121,6 +121,18 @@ bench-write-buffer-fault: $(RTL) designs/hma_tile.json scripts/gate_netlist.py
 	$(call bench_fault,drop-directed,$(BENCH_DROP_SED),directed,response mismatch)
 	$(call bench_fault,stall,$(BENCH_STALL_SED),directed,receive credits per cycle)
 
+# SNAPSHOT FAULT
+# A copy of the RTL whose scheduler takes the core copy of the registers in
+# every cycle but the one in which an ACC starts, so that the shape check and
+# the run read the core copy up to four cycles after the start. Run acc must
+# fail on it with an ERROR for an ACC whose COMMIT reaches the core copy in
+# the first cycles of the check.
+BENCH_SNAPSHOT_SED := -e 's/^    if (acc_ready) begin$$/    if (!(acc_ready)) begin/'
+
+.PHONY: bench-snapshot-fault
+bench-snapshot-fault: $(RTL) designs/hma_tile.json scripts/gate_netlist.py
+	$(call bench_fault,snapshot,$(BENCH_SNAPSHOT_SED),acc,unexpected ERROR response)
+
 # BOOTH MULTIPLY
 # One column's multiply over every signed weight and activation pair, on the
 # RTL and on two copies of it. The copy whose digits 101 and 110 lose their

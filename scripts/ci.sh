@@ -90,6 +90,7 @@ step tile_drop_standin_fault make tile-drop-standin-fault
 step banned_cells_fault make banned-cells-fault
 step frozen_items_fault make kit-eco-frozen-fault
 step bench_write_buffer_fault make bench-write-buffer-fault
+step bench_snapshot_fault make bench-snapshot-fault
 step tile_bump_sources python3 scripts/tile_bumps.py build/hma_tile/floorplan.def --check signoff/hma_tile.bumps.toml
 
 wait "$function_job"
