@@ -402,3 +402,14 @@ One row per run that decided something. Timing is setup at SS (5% derates, the s
      - 0 (47 of 234 windows at the slice, 344 of 1,720 at the tile)
      - 9,369 (1.3 tile)
      - 61,044 placed (1.3 tile)
+   * - bench-3
+     - d8bfb5d
+     - both, and releases 1.1 to 1.3
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - run acc with a COMMIT around each ACC's start: every bench passes, coverage 100%, mutants 29 of 30 and 19 of 20 at both levels; the fault copy of the snapshot fails acc

@@ -8,7 +8,7 @@ Faille-HMA is the hybrid scratchpad and INT8 convolution tile of an 8x8 mesh pro
 
 ## Status: release 1.3
 
-Release 1.3 mends the register block's status crossings (Faille-HMA specification, Release 1.3). STATUS, DROPPED and the acc_done flag follow the core domain across a fabric reset, and DROPPED never reads a value torn by a core reset's clearing step (Faille-HMA interface, Register port). The tile is a patch of the register block's logic on the 1.2 tile, and the slice is the 1.2 base's. The RTL, vector and bench changes are patches in `eco/v1.3`, applied after those of 1.1 and 1.2. Release 1.3 is commit 90d8997, run through `make signoff` from a clean checkout (run release-5, 1 hour 7 minutes): it rebuilt the whole chain from the frozen design to release 1.3, signed off the spared slice and the 1.3 tile, ran the project's checks on the 1.3 tile and built the hand-off of every release. It exited with status 0, and every DEF of the chain equals those of runs release-4 and eco5-1. The commits after it add this run's record, these notes, the port-arc comparisons of the 1.2 and 1.3 sets and the trace of the 1.3 setup path; run release-6 repeated `make signoff` with the 1.2 set's comparison added. The figures below were measured by run release-5 with the values of development run eco5-1.
+Release 1.3 mends the register block's status crossings (Faille-HMA specification, Release 1.3). STATUS, DROPPED and the acc_done flag follow the core domain across a fabric reset, and DROPPED never reads a value torn by a core reset's clearing step (Faille-HMA interface, Register port). The tile is a patch of the register block's logic on the 1.2 tile, and the slice is the 1.2 base's. The RTL, vector and bench changes are patches in `eco/v1.3`, applied after those of 1.1 and 1.2. Release 1.3 is commit 90d8997, run through `make signoff` from a clean checkout (run release-5, 1 hour 7 minutes): it rebuilt the whole chain from the frozen design to release 1.3, signed off the spared slice and the 1.3 tile, ran the project's checks on the 1.3 tile and built the hand-off of every release. It exited with status 0, and every DEF of the chain equals those of runs release-4 and eco5-1. The commits after it add this run's record, these notes, the port-arc comparisons of the 1.2 and 1.3 sets and the trace of the 1.3 setup path; run release-6 repeated `make signoff` with the 1.2 set's comparison added. A later part of the bench's run `acc` places a COMMIT around each ACC's start (Faille-HMA test plan, Snapshot), with `make bench-snapshot-fault` in CI; it changes no design input, and every release's function checks pass with it (run bench-3). The figures below were measured by run release-5 with the values of development run eco5-1.
 
 | configuration | design | verdict | run |
 |---|---|---|---|
@@ -206,7 +206,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the multiply of one MAC column over every weight and activation pair, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the same checks but the mutants on release 1.1 of the tile (`make eco2-bench`, which outside CI runs the mutants too), the bench's mutants of the release's refused-transfer logic (`make eco2-mutants`), the same function checks and mutants of release 1.2 (`make eco4-bench`, `make eco4-mutants`) and of release 1.3 with its unit test of the register block (`make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`), the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks) and passes only when that check fails. The multiply comparison also runs on a copy of the column whose digits lose their negative mark, which must fail, and on the surviving Booth mutant, which must pass. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 36 steps and closes with `N passed, N failed`.
+It runs the reference model's tests, the multiply of one MAC column over every weight and activation pair, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the same checks but the mutants on release 1.1 of the tile (`make eco2-bench`, which outside CI runs the mutants too), the bench's mutants of the release's refused-transfer logic (`make eco2-mutants`), the same function checks and mutants of release 1.2 (`make eco4-bench`, `make eco4-mutants`) and of release 1.3 with its unit test of the register block (`make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`), the flow at full size (both levels through detailed routing, the ECO stage and the GDS), the project's floorplan and flow-report checks on the placed, routed and final layouts, `signoff run --early` on each placed level, the equivalence proof of each level's final netlist against the RTL, and the project's own checks: the scan flush and four-state reset simulations, flat timing with clock insertion and skew, the SLVT share, the SRAM every-cycle power and the bump sources. It also feeds a bad input to each project check that CI cannot run in full (the tile's drop checks, the banned-cell count, the bench's write-buffer checks and the ACC's snapshot check, `make bench-write-buffer-fault` and `make bench-snapshot-fault`) and passes only when that check fails. The multiply comparison also runs on a copy of the column whose digits lose their negative mark, which must fail, and on the surviving Booth mutant, which must pass. A project check that misses passes only where `signoff/pending` lists it. It prints a line for each of its 37 steps and closes with `N passed, N failed`.
 
 `make signoff` (outside CI) is the release run of release 1.3. It builds both levels to GDS and the whole chain of ECOs from them (the kit update, 1.1, the 1.2 base and 1.2, and 1.3), signs off the spared slice (`hma_slice-eco3`) while the tiles are drawn, then the 1.3 tile (`hma_tile-eco5`), runs the project's checks on it (`make eco5-checks`: scan flush, four-state reset on the netlist and the RTL, flat timing with insertion and skew, SLVT share, the drop at the tile's cells and the stand-in at the slice pins, banned cells, frozen items, the spare flops' clocks, the changes by unit, the patch's fault and the equivalence with the 1.3 RTL), and ends with the hand-off views of every release and the port arcs of the frozen, the 1.2 and the 1.3 tile (`make handoff handoff-arcs handoff-arcs-eco4 handoff-arcs-eco5`). `make signoff-1.2`, once the chain is built, signs off the 1.2 base and the 1.2 tile with their checks as the release run of 1.2 did, and `make signoff-earlier` signs off releases 1.0 and 1.1 as their release runs did. Every step runs, and any miss fails it. The tile's sign-off runs and check sets take turns, since two side by side outgrew 47 GB. The time of each release run is given under Status with its release. Other targets: `make synth`, `make place`, `make route`, `make eco` (stages per level, redone when the content of their inputs changes), `make gds`, `make hma_slice-views`, `make equiv`, `make simcheck`, `make booth-exhaustive`, `make timing-checks`, `make sram-power`, `make tile-ir`, `make tile-drop-standin`, `make tile-clock-buffers`, `make kit-update` (the updated kit under `build/kit-update`), `make kit-study` (the frozen layouts judged with it), `make banned-cells`, `make kit-eco` (the ECO of both levels), `make kit-eco-checks` (the project's checks on it), `make kit-eco-equiv`, `make kit-eco-frozen`, `make drc-reach` (further DRC seeds on the ECO'd layouts, and the windows checked in all), `make eco2-src`, `make eco2-synth`, `make eco2-tile`, `make eco2-checks`, `make eco2-equiv`, `make eco2-frozen`, `make eco2-changes`, `make eco2-bench`, `make eco2-mutants` (release 1.1), `make eco3`, `make eco4-tile`, `make eco3-checks`, `make eco4-checks`, `make eco4-bench`, `make eco4-mutants` (release 1.2), `make eco5-tile`, `make eco5-checks`, `make eco5-bench`, `make eco5-regs-unit`, `make eco5-mutants`, `make eco5-picture`, `make eco5-trace` (release 1.3), `make handoff` (the hand-off views of every release, listed in the integration notes), `make handoff-arcs`, `make handoff-arcs-eco4`, `make handoff-arcs-eco5` (a set's port arcs against flat timing), and `make model` for the Murphi models (outside CI). `python3 model/gen_vectors.py` regenerates the bench's vectors in `tests/cases/`.
 
