@@ -96,9 +96,9 @@ The bench checks the write buffer at the ports. A parked line that is lost or co
 Snapshot
 ~~~~~~~~
 
-A run uses exactly one committed set, never parts of two, and runs on the snapshot taken at its start (Faille-HMA interface, Commit), whose mode and shape are checked when the ACC starts (Faille-HMA specification, Scheduler rules). A COMMIT may reach the core copy of the registers in any core cycle. The last part of ``acc`` places that COMMIT around the start: two sets, each legal alone and one block wide, whose mix is not legal, since the first set's results at the second set's output base run past the end of the slice. Each of 64 ACCs follows the COMMIT's write by 0 to 31 core cycles, in two passes whose COMMITs start one fabric cycle apart, which moves the core clock's phase at the write by half a core cycle. In a probe run on a copy of the RTL that printed the cycle of each start and of each load of the core copy (not kept in the tree), the loads fell in every core cycle from 21 before to 10 after the start. Every ACC must end with ACC_DONE, whose MAC cycles are at least those of the shorter set, and a READ behind it that spans both output regions of slice 0 must hold the results of one set. An ACC that checked a mix of the two sets would get an ERROR.
+A run uses exactly one committed set, never parts of two, and runs on the snapshot taken at its start (Faille-HMA interface, Commit), whose mode and shape are checked when the ACC starts (Faille-HMA specification, Scheduler rules). A COMMIT may reach the core copy of the registers in any core cycle. The last part of ``acc`` places that COMMIT around the start: two sets, each legal alone and one block wide, whose mix is not legal, since the first set's results at the second set's output base run past the end of the slice. Each of 64 ACCs follows the COMMIT's write by 0 to 31 core cycles, in two passes whose COMMITs start one fabric cycle apart, which moves the core clock's phase at the write by half a core cycle. In a probe run on a copy of the RTL that printed the cycle of each start and of each load of the core copy (not kept in the tree, run bench-3), the loads fell in every core cycle from 21 before to 10 after the start. The run does not check where the loads fall, so a change of the scheduler's or the register block's latency moves that window unseen. Every ACC must end with ACC_DONE, whose MAC cycles are at least those of the shorter set, and a READ behind it that spans both output regions of slice 0 must hold the results of one set. An ACC that checked a mix of the two sets would get an ERROR.
 
-``make bench-snapshot-fault`` runs ``acc`` on a copy of the RTL whose scheduler takes the core copy in every cycle but that of the ACC's start, so that the check and the run read it up to four cycles late, and passes only if the run fails with an unexpected ERROR. CI runs it.
+``make bench-snapshot-fault`` runs ``acc`` on a copy of the RTL whose scheduler takes the core copy in every cycle but that of the ACC's start, so that the check and the run read it up to four cycles late, and passes only if the run fails with an unexpected ERROR. The copy checks a mix when the core copy first shows the later set in the start's cycle or in one of the two cycles after it. When it first shows it in the third or fourth cycle after the start, the copy checks the earlier set and runs the later one whole, which the run accepts as either set. CI runs it.
 
 Multiply
 ~~~~~~~~
